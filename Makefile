@@ -1,0 +1,16 @@
+# levels are built bottom-up: partitions first, then the tile on their abstracts
+LEVELS := gemv_slice gemv_front gemv_tile
+THREADS ?= 8
+BUILD := build
+
+export TMPDIR ?= /tmp
+
+.PHONY: all synth place signoff clean
+
+all: place
+
+include flow/synth.mk
+include flow/pnr.mk
+
+clean:
+	rm -rf $(BUILD)/gemv_*
