@@ -1,6 +1,6 @@
-"""FP32 arithmetic of the tile: IEEE 754 binary32 with round to nearest even,
-DAZ on inputs, FTZ on results and a single canonical NaN. Values are 32-bit
-patterns held in Python ints."""
+"""FP32 arithmetic of the tile. IEEE 754 binary32 with round to nearest even,
+subnormal inputs taken as zero (DAZ), tiny results flushed to zero (FTZ) and one
+canonical NaN. Values are 32-bit patterns held in Python ints."""
 
 CANONICAL_NAN = 0x7FC00000
 INFINITY = 0x7F800000
