@@ -1,0 +1,71 @@
+module gemv_tile_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  // main register drives the output, the spare register takes the beat that arrives while main is stalled
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             push;
+  logic             pop;
+  logic             main_load;
+  logic             spare_load;
+  logic             spare_next;
+  logic             main_clk;
+  logic             spare_clk;
+
+  assign push = in_valid && in_ready;
+  assign pop = out_valid && out_ready;
+  assign main_load = pop || !out_valid;
+  assign spare_load = !spare_valid && out_valid && !pop;
+  assign spare_next = (spare_load && push) || (spare_valid && !pop);
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end
+    else begin
+      out_valid <= spare_valid || push || (out_valid && !pop);
+      spare_valid <= spare_next;
+      in_ready <= !spare_next;
+    end
+  end
+
+  // data registers
+  gemv_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
+
+  gemv_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+  end
+
+endmodule
