@@ -11,3 +11,59 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x34"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemv_slice_func.sdc", "constraints/gemv_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemv_slice_shift.sdc"]
+
+# every port in shift: 2 ns outside, as at the tile
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# weight beat and reset from the top's pipeline registers
+[[timing.port]]
+name = ["w_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+# table bus from the front end's registers, ready and grant back to them
+# across one channel
+[[timing.port]]
+name = ["tb_*", "build_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.65]
+
+# partials to the top's adder tree
+[[timing.port]]
+name = ["p_*"]
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+# scan from the tile's south edge, 450 ps outside the tile and 140 ps across it
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+# drivers and loads, as at the tile
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# flops become scan flops after the floorplan and the chains are stitched
+# after placement, so the netlists are compared in functional mode
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"

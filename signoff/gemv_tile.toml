@@ -27,3 +27,46 @@ name = "gemv_front"
 lef = "build/gemv_front/gemv_front.lef"
 gds = "build/gemv_front/final.gds"
 lib = { slow = "build/gemv_front/gemv_front_slow.lib", fast = "build/gemv_front/gemv_front_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemv_tile_func.sdc", "constraints/gemv_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemv_tile_shift.sdc"]
+
+# reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset input enters only its own domain's two-flop gemv_sync"
+
+# scan_mode holds every reset inactive in shift, and the chains pass through the
+# synchronizers as plain shift data
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset inputs reach only synchronizer flops whose output scan_mode overrides"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.req_q_reg", "u_register_port.ack_clk_reg"]
+reason = "four-phase request into clk and acknowledge into reg_clk, each through a two-flop gemv_sync"
+
+# register port data, held by the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["access_write_reg", "access_address*", "access_wdata*", "u_register_port.rdata_clk*"]
+reason = "write, address and data stay stable while the synchronized request is high, read data while the acknowledge is high"
+
+# flops become scan flops after the floorplan and the chains are stitched
+# after placement, so the netlists are compared in functional mode
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
