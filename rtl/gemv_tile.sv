@@ -396,6 +396,11 @@ module gemv_tile #(
     .result_data      (result_data)
   );
 
+  logic        fifo_valid;
+  logic        fifo_ready;
+  logic [63:0] fifo_data;
+  logic        fifo_waiting;
+
   gemv_tile_result_fifo #(
     .DEPTH (2 * ROWS),
     .WIDTH (64)
@@ -405,11 +410,29 @@ module gemv_tile #(
     .test_enable (scan_en),
     .push        (result_valid),
     .push_data   (result_data),
+    .out_valid   (fifo_valid),
+    .out_ready   (fifo_ready),
+    .out_data    (fifo_data),
+    .not_empty   (fifo_waiting)
+  );
+
+  // result output skid
+  // res_ready arrives late in the cycle, so it only steers this skid and never the FIFO's pointers
+  gemv_tile_skid #(
+    .WIDTH (64)
+  ) u_result_skid (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .in_valid    (fifo_valid),
+    .in_ready    (fifo_ready),
+    .in_data     (fifo_data),
     .out_valid   (res_valid),
     .out_ready   (res_ready),
-    .out_data    (res_data),
-    .not_empty   (results_waiting)
+    .out_data    (res_data)
   );
+
+  assign results_waiting = fifo_waiting || res_valid;
 
   // status events, registered where they arrive
   logic vector_loaded_q;
