@@ -1,0 +1,1406 @@
+`timescale 1ns/1ps
+
+module gemv_tile_tb;
+
+  localparam int ROWS = 16;
+  localparam int GROUPS = 256;
+  localparam int ACT_CAPACITY = 8192;
+  localparam int WEIGHT_CAPACITY = 16384;
+  localparam int RESULT_CAPACITY = 4096;
+  localparam int VECTOR_CAPACITY = 64;
+  localparam int PLAN_CAPACITY = 64;
+  localparam int HISTORY = 256;
+  localparam logic [31:0] ID_VALUE = 32'h4147_0010;
+
+  // a counter may lag the port event that it counts by this many cycles
+  localparam int COUNTER_LAG = 16;
+
+  // outputs must be low from this many clock edges after a reset input falls
+  localparam int RESET_SETTLE = 4;
+
+  // a waiting stream beat must be taken this soon after rst_n rises
+  localparam int RESTART_LIMIT = 8;
+  localparam int PROGRESS_LIMIT = 12000;
+
+  localparam logic [3:0] ID = 4'h0;
+  localparam logic [3:0] SCRATCH = 4'h1;
+  localparam logic [3:0] RESULT_COUNT = 4'h2;
+  localparam logic [3:0] VECTOR_COUNT = 4'h3;
+  localparam logic [3:0] ACT_DROP_COUNT = 4'h4;
+  localparam logic [3:0] PAIR_DROP_COUNT = 4'h5;
+  localparam logic [3:0] STATUS = 4'h6;
+
+  // clocks
+
+  real clk_period = 0.909;
+  real reg_clk_period = 4.0;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  int cycle = 0;
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    period_ps = int'(clk_period * 1000.0);
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+      #((period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // unrelated phase to clk
+  initial begin
+    #1.37;
+    forever begin
+      #(reg_clk_period / 2.0) reg_clk = 1'b1;
+      #(reg_clk_period / 2.0) reg_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // design
+
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+  wire [11:0] scan_out;
+
+  logic w_valid = 1'b0;
+  wire w_ready;
+  logic w_first = 1'b0;
+  logic w_last = 1'b0;
+  logic [7:0] w_tag = '0;
+  logic [64*ROWS-1:0] w_data = '0;
+  logic [2*ROWS-1:0] w_scale = '0;
+
+  logic act_valid = 1'b0;
+  wire act_ready;
+  logic act_first = 1'b0;
+  logic [7:0] act_tag = '0;
+  logic [255:0] act_data = '0;
+
+  wire fwd_valid;
+  logic fwd_ready = 1'b1;
+  wire fwd_first;
+  wire [7:0] fwd_tag;
+  wire [255:0] fwd_data;
+
+  wire res_valid;
+  logic res_ready = 1'b1;
+  wire [63:0] res_data;
+
+  logic reg_req = 1'b0;
+  wire reg_ack;
+  logic reg_write = 1'b0;
+  logic [3:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+
+  gemv_tile dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .w_valid   (w_valid),
+    .w_ready   (w_ready),
+    .w_first   (w_first),
+    .w_last    (w_last),
+    .w_tag     (w_tag),
+    .w_data    (w_data),
+    .w_scale   (w_scale),
+    .act_valid (act_valid),
+    .act_ready (act_ready),
+    .act_first (act_first),
+    .act_tag   (act_tag),
+    .act_data  (act_data),
+    .fwd_valid (fwd_valid),
+    .fwd_ready (fwd_ready),
+    .fwd_first (fwd_first),
+    .fwd_tag   (fwd_tag),
+    .fwd_data  (fwd_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  // verdict
+
+  string test_name = "workload";
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= 20)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (errors == 50) begin
+      $display("BENCH FAIL: %s stopped after 50 errors, first: %s", test_name, first_error);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %s, %0d errors, first: %s", test_name, errors, first_error);
+    end
+    $finish;
+  endtask
+
+  // case files
+
+  logic [267:0] act_memory [ACT_CAPACITY];
+  logic [1067:0] weight_memory [WEIGHT_CAPACITY];
+  logic [63:0] result_memory [RESULT_CAPACITY];
+  logic [31:0] length_memory [3];
+
+  int act_total = 0;
+  int weight_total = 0;
+  int result_total = 0;
+  int vector_total = 0;
+  int vector_act_start [VECTOR_CAPACITY];
+  int vector_weight_start [VECTOR_CAPACITY];
+  int vector_weight_beats [VECTOR_CAPACITY];
+  int vector_result_start [VECTOR_CAPACITY];
+  int vector_result_count [VECTOR_CAPACITY];
+  logic [7:0] vector_tag [VECTOR_CAPACITY];
+
+  task automatic load_case(string directory, string name);
+    string base;
+    int weight_vectors;
+    int results;
+    int next;
+
+    base = {directory, "/", name};
+    length_memory[0] = '0;
+    length_memory[1] = '0;
+    length_memory[2] = '0;
+    $readmemh({base, ".len.hex"}, length_memory);
+    act_total = int'(length_memory[0]);
+    weight_total = int'(length_memory[1]);
+    result_total = int'(length_memory[2]);
+    if (act_total == 0 || weight_total == 0 || result_total == 0 || act_total > ACT_CAPACITY
+        || weight_total > WEIGHT_CAPACITY || result_total > RESULT_CAPACITY) begin
+      fail($sformatf("case %s: lengths %0d, %0d, %0d are empty or too long", base, act_total, weight_total, result_total));
+      finish_run();
+    end
+    $readmemh({base, ".act.hex"}, act_memory);
+    $readmemh({base, ".w.hex"}, weight_memory);
+    $readmemh({base, ".res.hex"}, result_memory);
+
+    for (int i = 0; i < act_total; i++) begin
+      if (act_memory[i][264]) begin
+        if (vector_total == VECTOR_CAPACITY) begin
+          fail($sformatf("case %s has over %0d vectors", base, VECTOR_CAPACITY));
+          finish_run();
+        end
+        vector_act_start[vector_total] = i;
+        vector_tag[vector_total] = act_memory[i][263:256];
+        vector_total++;
+      end
+    end
+    if (act_total != vector_total * GROUPS || !act_memory[0][264])
+      fail($sformatf("case %s: activation vectors are not 256 beats each", base));
+
+    weight_vectors = 0;
+    for (int i = 0; i < weight_total; i++) begin
+      if (weight_memory[i][1058]) begin
+        if (weight_vectors < VECTOR_CAPACITY)
+          vector_weight_start[weight_vectors] = i;
+        weight_vectors++;
+      end
+    end
+    if (weight_vectors != vector_total || !weight_memory[0][1058])
+      fail($sformatf("case %s: %0d weight vectors for %0d activation vectors", base, weight_vectors, vector_total));
+
+    results = 0;
+    for (int v = 0; v < vector_total && errors == 0; v++) begin
+      next = v + 1 < vector_total ? vector_weight_start[v + 1] : weight_total;
+      vector_weight_beats[v] = next - vector_weight_start[v];
+      vector_result_start[v] = results;
+      vector_result_count[v] = vector_weight_beats[v] / GROUPS * ROWS;
+      results += vector_result_count[v];
+      if (vector_weight_beats[v] % GROUPS != 0 || weight_memory[vector_weight_start[v]][1067:1060] != vector_tag[v])
+        fail($sformatf("case %s: weight vector %0d has %0d beats or a wrong tag", base, v, vector_weight_beats[v]));
+      else if (results > result_total || result_memory[vector_result_start[v]][63:56] != vector_tag[v])
+        fail($sformatf("case %s: results of vector %0d are missing or tagged wrong", base, v));
+    end
+    if (results != result_total)
+      fail($sformatf("case %s: %0d results listed, %0d expected from the weights", base, result_total, results));
+    if (errors != 0)
+      finish_run();
+    $display("case %s: %0d vectors, %0d activation beats, %0d weight beats, %0d results",
+             name, vector_total, act_total, weight_total, result_total);
+  endtask
+
+  // plan: the vectors in the order that the sources send them
+
+  int plan_total = 0;
+  int plan_vector [PLAN_CAPACITY];
+  logic [7:0] plan_tag [PLAN_CAPACITY];
+  int plan_act_beats [PLAN_CAPACITY];
+  bit plan_weights [PLAN_CAPACITY];
+  bit plan_results [PLAN_CAPACITY];
+  int plan_order [PLAN_CAPACITY];
+  int first_result_cycle [PLAN_CAPACITY];
+
+  // Slice k of the tile gets slice SLICE_ORDER[order][k] of the case vector. The row result is (P0 + P1) + (P2 + P3),
+  // and these orders only swap the operands of one or more of its commutative additions, so the results stay exact.
+  localparam int SLICE_ORDER [8][4] = '{'{0, 1, 2, 3}, '{1, 0, 2, 3}, '{0, 1, 3, 2}, '{1, 0, 3, 2},
+                                        '{2, 3, 0, 1}, '{3, 2, 1, 0}, '{2, 3, 1, 0}, '{3, 2, 0, 1}};
+
+  function automatic logic [255:0] ordered_act(logic [255:0] data, int order);
+    logic [255:0] ordered;
+    for (int k = 0; k < 4; k++)
+      ordered[64*k +: 64] = data[64*SLICE_ORDER[order][k] +: 64];
+    return ordered;
+  endfunction
+
+  function automatic logic [1055:0] ordered_weight(logic [1055:0] beat, int order);
+    logic [1055:0] ordered;
+    for (int k = 0; k < 4; k++) begin
+      ordered[256*k +: 256] = beat[256*SLICE_ORDER[order][k] +: 256];
+      ordered[1024 + 8*k +: 8] = beat[1024 + 8*SLICE_ORDER[order][k] +: 8];
+    end
+    return ordered;
+  endfunction
+
+  logic [63:0] expected_results [$];
+  int expected_owner [$];
+  logic [264:0] expected_forward [$];
+
+  function automatic void queue_results(int entry);
+    logic [63:0] word;
+    int v;
+    v = plan_vector[entry];
+    for (int j = 0; j < vector_result_count[v]; j++) begin
+      word = result_memory[vector_result_start[v] + j];
+      word[63:56] = plan_tag[entry];
+      expected_results.push_back(word);
+      expected_owner.push_back(entry);
+    end
+  endfunction
+
+  function automatic void add_entry(int vector, int tag, int order = 0, int act_beats = GROUPS, bit weights = 1'b1, bit results = 1'b1);
+    if (plan_total == PLAN_CAPACITY || vector >= vector_total) begin
+      fail($sformatf("plan entry %0d of vector %0d does not fit", plan_total, vector));
+      return;
+    end
+    plan_vector[plan_total] = vector;
+    plan_tag[plan_total] = tag[7:0];
+    plan_act_beats[plan_total] = act_beats;
+    plan_weights[plan_total] = weights;
+    plan_results[plan_total] = results;
+    plan_order[plan_total] = order % 8;
+    first_result_cycle[plan_total] = -1;
+    if (results)
+      queue_results(plan_total);
+    plan_total++;
+  endfunction
+
+  function automatic bit entry_finished(int entry);
+    return expected_owner.size() == 0 || expected_owner[0] > entry;
+  endfunction
+
+  // sources and sinks
+
+  bit sources_on = 1'b0;
+  int act_gap_percent = 0;
+  int weight_gap_percent = 0;
+  int result_gap_percent = 0;
+  int forward_gap_percent = 0;
+  int act_pause_permille = 0;
+  int weight_pause_permille = 0;
+  int result_stall_permille = 0;
+  int forward_stall_permille = 0;
+  int pause_shortest = 20;
+  int pause_longest = 150;
+  int stall_shortest = 200;
+  int stall_longest = 900;
+  bit result_hold = 1'b0;
+  bit forward_hold = 1'b0;
+  int act_stop_entry = -1;
+  int act_stop_beat = 0;
+  int weight_stop_entry = -1;
+  int weight_stop_beat = 0;
+
+  int act_entry = 0;
+  int act_beat = 0;
+  int weight_entry = 0;
+  int weight_beat = 0;
+  int act_pause = 0;
+  int weight_pause = 0;
+  int result_stall = 0;
+  int forward_stall = 0;
+
+  // After rst_n both sources finish the vector that they are in, which the tile drops.
+  // Both then go on from restart_entry, so that the pairing stays intact.
+  int restart_entry = 0;
+  bit restart_armed = 1'b0;
+  bit act_jump = 1'b0;
+  bit weight_jump = 1'b0;
+
+  always @(posedge clk) begin
+    logic [267:0] act_word;
+    logic [1067:0] weight_word;
+    bit act_show;
+    bit weight_show;
+
+    // accepted beats
+    if (act_valid && act_ready) begin
+      act_beat++;
+      if (act_beat >= plan_act_beats[act_entry]) begin
+        act_entry++;
+        act_beat = 0;
+      end
+    end
+    if (w_valid && w_ready) begin
+      weight_beat++;
+      if (weight_beat >= vector_weight_beats[plan_vector[weight_entry]]) begin
+        weight_entry++;
+        weight_beat = 0;
+      end
+    end
+
+    // restart after rst_n
+    if (!rst_n && !restart_armed) begin
+      restart_armed = 1'b1;
+      restart_entry = act_entry + (act_beat > 0 ? 1 : 0);
+      if (weight_entry + (weight_beat > 0 ? 1 : 0) > restart_entry)
+        restart_entry = weight_entry + (weight_beat > 0 ? 1 : 0);
+      act_jump = 1'b1;
+      weight_jump = 1'b1;
+    end
+    if (rst_n)
+      restart_armed = 1'b0;
+    if (act_jump && act_beat == 0) begin
+      act_entry = restart_entry;
+      act_jump = !rst_n;
+    end
+    if (weight_jump && weight_beat == 0) begin
+      weight_entry = restart_entry;
+      weight_jump = !rst_n;
+    end
+    while (weight_entry < plan_total && weight_beat == 0 && !plan_weights[weight_entry])
+      weight_entry++;
+
+    // activation source
+    act_show = sources_on && act_entry < plan_total && !(act_entry == act_stop_entry && act_beat == act_stop_beat);
+    if (act_pause > 0) begin
+      act_pause--;
+      act_show = 1'b0;
+    end
+    else if (act_pause_permille > 0 && $urandom_range(999) < act_pause_permille) begin
+      act_pause = $urandom_range(pause_longest, pause_shortest);
+    end
+    if (act_gap_percent > 0 && $urandom_range(99) < act_gap_percent)
+      act_show = 1'b0;
+    act_word = '0;
+    if (act_entry < plan_total) begin
+      act_word = act_memory[vector_act_start[plan_vector[act_entry]] + act_beat];
+      act_word[255:0] = ordered_act(act_word[255:0], plan_order[act_entry]);
+    end
+    act_valid <= act_show;
+    act_first <= act_show ? act_word[264] : !act_word[264];
+    act_tag <= act_entry < plan_total ? plan_tag[act_entry] : 8'h00;
+    act_data <= act_show ? act_word[255:0] : ~act_word[255:0];
+
+    // weight source
+    weight_show = sources_on && weight_entry < plan_total
+                  && !(weight_entry == weight_stop_entry && weight_beat == weight_stop_beat);
+    if (weight_pause > 0) begin
+      weight_pause--;
+      weight_show = 1'b0;
+    end
+    else if (weight_pause_permille > 0 && $urandom_range(999) < weight_pause_permille) begin
+      weight_pause = $urandom_range(pause_longest, pause_shortest);
+    end
+    if (weight_gap_percent > 0 && $urandom_range(99) < weight_gap_percent)
+      weight_show = 1'b0;
+    weight_word = '0;
+    if (weight_entry < plan_total) begin
+      weight_word = weight_memory[vector_weight_start[plan_vector[weight_entry]] + weight_beat];
+      weight_word[1055:0] = ordered_weight(weight_word[1055:0], plan_order[weight_entry]);
+    end
+    w_valid <= weight_show;
+    w_first <= weight_show ? weight_word[1058] : !weight_word[1058];
+    w_last <= weight_show ? weight_word[1059] : !weight_word[1059];
+    w_tag <= weight_entry < plan_total ? plan_tag[weight_entry] : 8'h00;
+    w_scale <= weight_show ? weight_word[1055:1024] : ~weight_word[1055:1024];
+    w_data <= weight_show ? weight_word[1023:0] : ~weight_word[1023:0];
+
+    // result and forward sinks
+    if (result_stall > 0)
+      result_stall--;
+    else if (result_stall_permille > 0 && $urandom_range(999) < result_stall_permille)
+      result_stall = $urandom_range(stall_longest, stall_shortest);
+    res_ready <= !result_hold && result_stall == 0 && !(result_gap_percent > 0 && $urandom_range(99) < result_gap_percent);
+
+    if (forward_stall > 0)
+      forward_stall--;
+    else if (forward_stall_permille > 0 && $urandom_range(999) < forward_stall_permille)
+      forward_stall = $urandom_range(stall_longest, stall_shortest);
+    fwd_ready <= !forward_hold && forward_stall == 0 && !(forward_gap_percent > 0 && $urandom_range(99) < forward_gap_percent);
+  end
+
+  // scoreboard
+
+  bit checking = 1'b0;
+  bit previous_rst_n = 1'b0;
+  bit forward_dropping = 1'b1;
+  bit act_loading = 1'b0;
+  int act_loaded_beats = 0;
+  int act_transfers = 0;
+  int weight_transfers = 0;
+  int last_output_cycle = 0;
+  logic [31:0] scratch_value = '0;
+  logic [31:0] scratch_other = '0;
+  bit scratch_other_valid = 1'b0;
+
+  // port events behind RESULT_COUNT to PAIR_DROP_COUNT
+  // No port shows a pairing drop, so the test sets that count itself once the streams are idle.
+  int counter_events [4] = '{0, 0, 0, 0};
+  int counter_history [4][HISTORY];
+  int counter_base_low [4] = '{0, 0, 0, 0};
+  int counter_base_high [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    logic [264:0] forward_word;
+    logic [63:0] result_word;
+    int owner;
+
+    if (checking) begin
+      if ($isunknown({w_ready, act_ready, res_valid, fwd_valid}))
+        fail($sformatf("unknown handshake output: w_ready %b act_ready %b res_valid %b fwd_valid %b",
+                       w_ready, act_ready, res_valid, fwd_valid));
+
+      // activation beats taken
+      if (act_valid && act_ready) begin
+        act_transfers++;
+        if (act_first) begin
+          if (act_loading)
+            counter_events[2]++;
+          forward_dropping = 1'b0;
+          act_loading = 1'b1;
+          act_loaded_beats = 0;
+        end
+        if (!forward_dropping) begin
+          expected_forward.push_back({act_first, act_tag, act_data});
+          if (act_loading) begin
+            act_loaded_beats++;
+            if (act_loaded_beats == GROUPS) begin
+              counter_events[1]++;
+              act_loading = 1'b0;
+            end
+          end
+        end
+      end
+
+      if (w_valid && w_ready)
+        weight_transfers++;
+
+      // forwarded beats
+      if (fwd_valid && fwd_ready) begin
+        last_output_cycle = cycle;
+        if (expected_forward.size() == 0) begin
+          fail($sformatf("forward beat with no activation beat to match: first %b tag %h", fwd_first, fwd_tag));
+        end
+        else begin
+          forward_word = expected_forward.pop_front();
+          if ({fwd_first, fwd_tag, fwd_data} !== forward_word)
+            fail($sformatf("forward beat: first %b tag %h data %h, expected first %b tag %h data %h",
+                           fwd_first, fwd_tag, fwd_data, forward_word[264], forward_word[263:256], forward_word[255:0]));
+        end
+      end
+
+      // results
+      if (res_valid && res_ready) begin
+        last_output_cycle = cycle;
+        counter_events[0]++;
+        if (expected_results.size() == 0) begin
+          fail($sformatf("result %h with none expected", res_data));
+        end
+        else begin
+          result_word = expected_results.pop_front();
+          owner = expected_owner.pop_front();
+          if (first_result_cycle[owner] < 0)
+            first_result_cycle[owner] = cycle;
+          if (res_data !== result_word)
+            fail($sformatf("result %h, expected %h (tag %h row %0d)", res_data, result_word, result_word[63:56], result_word[55:32]));
+        end
+      end
+
+      if (!sources_on || result_hold || forward_hold)
+        last_output_cycle = cycle;
+      if ((expected_results.size() > 0 || expected_forward.size() > 0) && cycle - last_output_cycle > PROGRESS_LIMIT) begin
+        fail($sformatf("no output for %0d cycles with %0d results and %0d forward beats outstanding; act entry %0d beat %0d, weight entry %0d beat %0d",
+                       PROGRESS_LIMIT, expected_results.size(), expected_forward.size(), act_entry, act_beat, weight_entry, weight_beat));
+        finish_run();
+      end
+    end
+
+    // everything in the tile is lost to rst_n
+    if (rst_n && !previous_rst_n) begin
+      checking = 1'b1;
+      expected_forward.delete();
+      expected_results.delete();
+      expected_owner.delete();
+      for (int k = restart_entry; k < plan_total; k++)
+        if (plan_results[k])
+          queue_results(k);
+      forward_dropping = 1'b1;
+      act_loading = 1'b0;
+      last_output_cycle = cycle;
+      scratch_value = '0;
+      scratch_other_valid = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        counter_base_low[c] = counter_events[c];
+        counter_base_high[c] = counter_events[c];
+      end
+    end
+    previous_rst_n = rst_n;
+
+    for (int c = 0; c < 4; c++)
+      counter_history[c][cycle % HISTORY] = counter_events[c];
+  end
+
+  function automatic int events_at(int counter, int when);
+    if (when >= cycle)
+      return counter_events[counter];
+    if (when < 0)
+      return 0;
+    if (when <= cycle - HISTORY)
+      when = cycle - HISTORY + 1;
+    return counter_history[counter][when % HISTORY];
+  endfunction
+
+  // stream protocol
+
+  int core_reset_edges = 0;
+  int register_reset_edges = 0;
+  int register_reset_recent = 0;
+
+  always @(posedge clk)
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+
+  always @(posedge reg_clk) begin
+    register_reset_edges <= reg_rst_n ? 0 : register_reset_edges + 1;
+    register_reset_recent <= reg_rst_n ? (register_reset_recent > 0 ? register_reset_recent - 1 : 0) : RESET_SETTLE + 1;
+  end
+
+  assert property (@(posedge clk) core_reset_edges >= RESET_SETTLE |-> !w_ready && !act_ready && !res_valid && !fwd_valid)
+    else fail($sformatf("under rst_n: w_ready %b act_ready %b res_valid %b fwd_valid %b", w_ready, act_ready, res_valid, fwd_valid));
+
+  assert property (@(posedge clk) disable iff (!checking || !rst_n || core_reset_edges != 0)
+                   res_valid && !res_ready |=> res_valid && $stable(res_data))
+    else fail("res_valid or res_data changed while res_ready was low");
+
+  assert property (@(posedge clk) disable iff (!checking || !rst_n || core_reset_edges != 0)
+                   fwd_valid && !fwd_ready |=> fwd_valid && $stable({fwd_first, fwd_tag, fwd_data}))
+    else fail("fwd_valid or the forward beat changed while fwd_ready was low");
+
+  // register port requester, four-phase on reg_clk
+
+  typedef struct {
+    int number;
+    bit write;
+    logic [3:0] address;
+    logic [31:0] data;
+    bit check;
+  } register_access_t;
+
+  register_access_t register_queue [$];
+  register_access_t requester_access;
+  int register_issued = 0;
+  int register_finished = 0;
+  logic [31:0] register_result [256];
+  int register_request_cycle [256];
+  int register_ack_cycle [256];
+  realtime register_request_time [256];
+  realtime register_ack_time [256];
+
+  // requester states
+  localparam int IDLE = 0;
+  localparam int WAITING = 1;
+  localparam int HOLDING = 2;
+  localparam int RELEASING = 3;
+  int requester_state = IDLE;
+  int requester_hold_edges = 0;
+  int requester_count = 0;
+  bit requester_follows_reset = 1'b0;
+  bit register_checking = 1'b0;
+  int register_edge = 0;
+  int release_edge = 0;
+  int status_expected = -1;
+
+  function automatic void check_register(register_access_t access, logic [31:0] value, int request_cycle, int ack_cycle);
+    int counter;
+    int low;
+    int high;
+
+    if (access.write) begin
+      if (access.address == SCRATCH) begin
+        scratch_value = access.data;
+        scratch_other_valid = 1'b0;
+      end
+      else if (access.address >= RESULT_COUNT && access.address <= PAIR_DROP_COUNT) begin
+        counter = int'(access.address) - 2;
+        counter_base_low[counter] = events_at(counter, request_cycle - COUNTER_LAG);
+        counter_base_high[counter] = events_at(counter, ack_cycle);
+      end
+      return;
+    end
+
+    if ($isunknown(value)) begin
+      fail($sformatf("read of address %h returned %h", access.address, value));
+      return;
+    end
+    case (access.address)
+      ID: begin
+        if (value !== ID_VALUE)
+          fail($sformatf("ID read %h, expected %h", value, ID_VALUE));
+      end
+      SCRATCH: begin
+        if (value !== scratch_value && !(scratch_other_valid && value === scratch_other))
+          fail($sformatf("SCRATCH read %h, expected %h", value, scratch_value));
+        scratch_value = value;
+        scratch_other_valid = 1'b0;
+      end
+      RESULT_COUNT, VECTOR_COUNT, ACT_DROP_COUNT, PAIR_DROP_COUNT: begin
+        counter = int'(access.address) - 2;
+        low = events_at(counter, request_cycle - COUNTER_LAG) - counter_base_high[counter];
+        high = events_at(counter, ack_cycle) - counter_base_low[counter];
+        if (low < 0)
+          low = 0;
+        if (int'(value) < low || int'(value) > high)
+          fail($sformatf("counter at address %h read %0d, expected %0d to %0d", access.address, value, low, high));
+      end
+      STATUS: begin
+        if (value[31:3] != 0)
+          fail($sformatf("STATUS read %h, bits 31:3 must be 0", value));
+        if (status_expected >= 0 && value != status_expected)
+          fail($sformatf("STATUS read %h, expected %h", value, status_expected));
+      end
+      default: begin
+        if (value != 0)
+          fail($sformatf("unmapped address %h read %h", access.address, value));
+      end
+    endcase
+  endfunction
+
+  // reg_ack is read only once a reg_rst_n pulse has passed its synchronizer, since it may lag the pulse by two edges
+  always @(posedge reg_clk) begin
+    int slot;
+    bit settled;
+
+    register_edge++;
+    settled = reg_rst_n && register_reset_recent == 0;
+    slot = requester_access.number % 256;
+    if (requester_follows_reset && !reg_rst_n) begin
+      if (requester_state != IDLE)
+        register_finished++;
+      reg_req <= 1'b0;
+      requester_state = IDLE;
+    end
+    else begin
+      // a request held through reg_rst_n is acknowledged after it
+      if (!reg_rst_n && requester_state == HOLDING)
+        requester_state = WAITING;
+
+      if (requester_state == WAITING && reg_ack && settled) begin
+        register_result[slot] = reg_rdata;
+        register_ack_cycle[slot] = cycle;
+        register_ack_time[slot] = $realtime;
+        requester_count = requester_hold_edges;
+        requester_state = HOLDING;
+      end
+      if (requester_state == HOLDING) begin
+        if (requester_count == 0) begin
+          reg_req <= 1'b0;
+          requester_state = RELEASING;
+          release_edge = register_edge;
+        end
+        else begin
+          requester_count--;
+        end
+      end
+      if (requester_state == RELEASING && !reg_ack && settled && register_edge > release_edge) begin
+        if (requester_access.check)
+          check_register(requester_access, register_result[slot], register_request_cycle[slot], register_ack_cycle[slot]);
+        register_finished++;
+        requester_state = IDLE;
+      end
+      if (requester_state == IDLE && register_queue.size() > 0 && !reg_ack && !(requester_follows_reset && !reg_rst_n)) begin
+        requester_access = register_queue.pop_front();
+        slot = requester_access.number % 256;
+        register_request_cycle[slot] = cycle;
+        register_request_time[slot] = $realtime;
+        reg_req <= 1'b1;
+        reg_write <= requester_access.write;
+        reg_addr <= requester_access.address;
+        reg_wdata <= requester_access.data;
+        requester_state = WAITING;
+      end
+    end
+  end
+
+  assert property (@(posedge reg_clk) register_reset_edges >= RESET_SETTLE |-> !reg_ack)
+    else fail("reg_ack high under reg_rst_n");
+
+  assert property (@(posedge reg_clk) disable iff (!register_checking || register_reset_recent != 0 || !reg_rst_n)
+                   $rose(reg_ack) |-> requester_state == WAITING)
+    else fail($sformatf("reg_ack rose with no request waiting (requester state %0d)", requester_state));
+
+  assert property (@(posedge reg_clk) disable iff (!register_checking || register_reset_recent != 0 || !reg_rst_n)
+                   $fell(reg_ack) |-> requester_state == RELEASING)
+    else fail("reg_ack fell while reg_req was high");
+
+  assert property (@(posedge reg_clk) disable iff (!register_checking || register_reset_recent != 0 || !reg_rst_n)
+                   reg_ack && $past(reg_ack) && !reg_write |-> $stable(reg_rdata))
+    else fail("reg_rdata changed while reg_ack was high");
+
+  task automatic register_push(bit write, logic [3:0] address, logic [31:0] data, bit check, output int number);
+    register_access_t access;
+    access.number = register_issued;
+    access.write = write;
+    access.address = address;
+    access.data = data;
+    access.check = check;
+    number = register_issued;
+    register_issued++;
+    register_queue.push_back(access);
+  endtask
+
+  task automatic register_wait(int number);
+    int start;
+    start = cycle;
+    while (register_finished <= number) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("register access %0d to address %h not finished after 4000 cycles", number, requester_access.address));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic register_started(int number);
+    while (!(requester_state != IDLE && requester_access.number == number) && register_finished <= number)
+      @(posedge clk);
+  endtask
+
+  task automatic register_read(logic [3:0] address, output logic [31:0] value, input bit check = 1'b1);
+    int number;
+    register_push(1'b0, address, '0, check, number);
+    register_wait(number);
+    value = register_result[number % 256];
+  endtask
+
+  task automatic register_write(logic [3:0] address, logic [31:0] data, bit check = 1'b1);
+    int number;
+    register_push(1'b1, address, data, check, number);
+    register_wait(number);
+  endtask
+
+  task automatic register_sweep_reads();
+    int number;
+    for (int a = 0; a < 16; a++)
+      register_push(1'b0, a[3:0], '0, 1'b1, number);
+    register_wait(number);
+  endtask
+
+  // test steps
+
+  int pair_drops_expected = 0;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit stream_done();
+    return act_entry >= plan_total && weight_entry >= plan_total && expected_results.size() == 0 && expected_forward.size() == 0;
+  endfunction
+
+  task automatic wait_done(int limit);
+    int start;
+    start = cycle;
+    while (!stream_done()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("streams not done after %0d cycles: act entry %0d beat %0d, weight entry %0d beat %0d, %0d results and %0d forward beats outstanding",
+                       limit, act_entry, act_beat, weight_entry, weight_beat, expected_results.size(), expected_forward.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_entry(int entry, int limit);
+    int start;
+    start = cycle;
+    while (!entry_finished(entry)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("results of plan entry %0d not done after %0d cycles", entry, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #0.7;
+    reg_rst_n = 1'b1;
+    repeat (RESET_SETTLE) @(posedge reg_clk);
+    register_checking = 1'b1;
+    wait_cycles(4);
+    #0.3;
+    rst_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic set_gaps(int act, int weight, int result, int forward);
+    act_gap_percent = act;
+    weight_gap_percent = weight;
+    result_gap_percent = result;
+    forward_gap_percent = forward;
+  endtask
+
+  task automatic set_stalls(int pause_permille, int stall_permille);
+    act_pause_permille = pause_permille;
+    weight_pause_permille = pause_permille;
+    result_stall_permille = stall_permille;
+    forward_stall_permille = stall_permille;
+  endtask
+
+  // counters and status with every stream idle
+  task automatic final_registers();
+    wait_cycles(2 * COUNTER_LAG + 64);
+    counter_events[3] = pair_drops_expected + counter_base_high[3];
+    wait_cycles(2 * COUNTER_LAG);
+    status_expected = 0;
+    register_sweep_reads();
+    status_expected = -1;
+    $display("%s: counters read back: results %0d, vectors %0d, act drops %0d, pair drops %0d",
+             test_name, counter_events[0] - counter_base_low[0], counter_events[1] - counter_base_low[1],
+             counter_events[2] - counter_base_low[2], counter_events[3] - counter_base_low[3]);
+  endtask
+
+  task automatic test_workload();
+    int first;
+    int last;
+    real per_block;
+    string intervals;
+
+    for (int v = 0; v < vector_total; v++)
+      add_entry(v, vector_tag[v]);
+    start_up();
+    sources_on = 1'b1;
+    wait_done(40000);
+
+    // The steady state starts at the third vector and spans whole pairs of one-block vectors, since the table sides alternate.
+    first = 2;
+    last = first;
+    if (plan_total > first && vector_weight_beats[plan_vector[first]] == GROUPS)
+      while (last + 1 < plan_total && vector_weight_beats[plan_vector[last + 1]] == GROUPS)
+        last++;
+    if ((last - first) % 2 != 0)
+      last--;
+    if (last - first < 4) begin
+      fail($sformatf("workload case has %0d back-to-back one-block vectors after the first two; at least five are needed", last - first + 1));
+    end
+    else begin
+      per_block = real'(first_result_cycle[last] - first_result_cycle[first]) / real'(last - first);
+      intervals = "";
+      for (int k = 1; k < plan_total; k++)
+        intervals = {intervals, $sformatf(" %0d", first_result_cycle[k] - first_result_cycle[k - 1])};
+      $display("workload: cycles between the first results of consecutive vectors:%s", intervals);
+      $display("workload: steady state over entries %0d to %0d, first results at cycles %0d and %0d",
+               first, last, first_result_cycle[first], first_result_cycle[last]);
+      $display("FIGURE cycles_per_block %.2f", per_block);
+    end
+    final_registers();
+  endtask
+
+  task automatic test_multiblock();
+    int pass_order [4] = '{0, 7, 5, 1};
+
+    // each pass moves the second slice of the extreme vector to another slice of the tile
+    for (int pass = 0; pass < 4; pass++)
+      for (int v = 0; v < vector_total; v++)
+        add_entry(v, vector_tag[v] + pass * vector_total, pass_order[pass]);
+    set_gaps(25, 20, 15, 15);
+    set_stalls(3, 2);
+    start_up();
+    sources_on = 1'b1;
+    wait_done(200000);
+    final_registers();
+  endtask
+
+  task automatic test_two_passes();
+    for (int v = 0; v < vector_total; v++)
+      add_entry(v, vector_tag[v]);
+    start_up();
+    sources_on = 1'b1;
+    wait_done(40000);
+
+    set_gaps(20, 20, 10, 10);
+    set_stalls(2, 1);
+    for (int v = 0; v < vector_total; v++)
+      add_entry(v, vector_tag[v] + vector_total, 5);
+    wait_done(100000);
+
+    set_gaps(0, 0, 0, 0);
+    set_stalls(0, 0);
+    for (int v = 0; v < vector_total; v++)
+      add_entry(v, vector_tag[v] + 2 * vector_total, v + 1);
+    wait_done(40000);
+    final_registers();
+  endtask
+
+  // The lost activations are 160 tags older than the next build and the flushed table set is 100 tags older than its
+  // weights, so that both comparisons depend on bit 7 of the difference. Tags 255 and 0 meet across the wrap.
+  task automatic test_pairing();
+    add_entry(0, 250, 0);
+    add_entry(1 % vector_total, 251, 1, 100, 1'b1, 1'b0);
+    add_entry(2 % vector_total, 91, 2);
+    add_entry(3 % vector_total, 92, 3, GROUPS, 1'b0, 1'b0);
+    add_entry(4 % vector_total, 192, 4);
+    add_entry(5 % vector_total, 255, 5, GROUPS - 1, 1'b1, 1'b0);
+    add_entry(0, 0, 6, GROUPS, 1'b0, 1'b0);
+    add_entry(1 % vector_total, 1, 7, GROUPS, 1'b0, 1'b0);
+    add_entry(2 % vector_total, 2, 6);
+    add_entry(3 % vector_total, 3, 7);
+    add_entry(4 % vector_total, 4, 0, 1, 1'b0, 1'b0);
+    add_entry(5 % vector_total, 5, 5);
+    pair_drops_expected = 5;
+    set_gaps(5, 5, 5, 5);
+    start_up();
+    sources_on = 1'b1;
+    wait_done(100000);
+    final_registers();
+  endtask
+
+  task automatic check_restart(int acts_before, int weights_before);
+    wait_cycles(RESTART_LIMIT);
+    if (act_transfers == acts_before)
+      fail($sformatf("no activation beat taken within %0d cycles after rst_n rose", RESTART_LIMIT));
+    if (weight_transfers == weights_before)
+      fail($sformatf("no weight beat taken within %0d cycles after rst_n rose", RESTART_LIMIT));
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    int number;
+    int identity;
+    int acts_before;
+    int weights_before;
+    bit results_pending;
+    bit forward_pending;
+    realtime rise_time;
+
+    for (int pass = 0; pass < 3; pass++)
+      for (int v = 0; v < vector_total; v++)
+        add_entry(v, vector_tag[v] + pass * vector_total, plan_total);
+    start_up();
+    sources_on = 1'b1;
+    register_write(SCRATCH, 32'h1234_5678);
+    register_read(SCRATCH, value);
+    wait_entry(1, 20000);
+
+    // idle with a row block half done so that the clock gates close
+    weight_stop_entry = 3;
+    weight_stop_beat = 100;
+    act_stop_entry = 5;
+    act_stop_beat = 60;
+    while (!(weight_entry == 3 && weight_beat == 100)) begin
+      @(posedge clk);
+      if (cycle > 40000) begin
+        fail("weight source never reached its stop point");
+        finish_run();
+      end
+    end
+    wait_cycles(400);
+
+    // rst_n in mid-vector while the sources resume, and a read raised under it
+    weight_stop_entry = -1;
+    act_stop_entry = -1;
+    wait_cycles(3);
+    #0.31;
+    rst_n = 1'b0;
+    wait_cycles(6);
+    register_push(1'b0, SCRATCH, '0, 1'b0, number);
+    wait_cycles(30);
+    #0.53;
+    rst_n = 1'b1;
+    rise_time = $realtime;
+    acts_before = act_transfers;
+    weights_before = weight_transfers;
+    check_restart(acts_before, weights_before);
+    register_wait(number);
+    if (register_ack_time[number % 256] < rise_time)
+      fail("a read raised under rst_n was acknowledged before rst_n rose");
+    if (register_result[number % 256] !== 32'h0)
+      fail($sformatf("SCRATCH read raised under rst_n returned %h, expected the reset value 0", register_result[number % 256]));
+    $display("reset_core: first reset at the idle point, sources restart at plan entry %0d", restart_entry);
+    register_sweep_reads();
+    register_write(SCRATCH, 32'hCAFE_F00D);
+    register_read(SCRATCH, value);
+
+    // rst_n with both outputs stalled and full
+    wait_entry(restart_entry + 1, 20000);
+    result_hold = 1'b1;
+    forward_hold = 1'b1;
+    wait_cycles(600);
+    results_pending = res_valid;
+    forward_pending = fwd_valid;
+    #0.27;
+    rst_n = 1'b0;
+    wait_cycles(8);
+    register_push(1'b0, ID, '0, 1'b1, identity);
+    wait_cycles(12);
+    result_hold = 1'b0;
+    forward_hold = 1'b0;
+    wait_cycles(10);
+    #0.61;
+    rst_n = 1'b1;
+    check_restart(act_transfers, weight_transfers);
+    register_wait(identity);
+    if (!results_pending || !forward_pending)
+      fail($sformatf("second reset did not meet pending outputs: res_valid %b fwd_valid %b", results_pending, forward_pending));
+    $display("reset_core: second reset with both outputs stalled, sources restart at plan entry %0d", restart_entry);
+
+    wait_done(60000);
+    final_registers();
+  endtask
+
+  // one access cut by reg_rst_n while the requester holds reg_req
+  // The access must be acknowledged after the reset, and a write must have been made.
+  task automatic register_cut(bit write, logic [31:0] data, int delay_edges, bit after_ack, bit releasing, real reset_ns);
+    int number;
+    int identity;
+    logic [31:0] prior;
+    realtime reset_end;
+
+    prior = scratch_value;
+    requester_hold_edges = after_ack ? 12 : 0;
+    register_push(write, SCRATCH, data, 1'b0, number);
+    register_started(number);
+    if (releasing) begin
+      while (requester_state != RELEASING)
+        @(posedge reg_clk);
+    end
+    else if (after_ack) begin
+      while (requester_state != HOLDING)
+        @(posedge reg_clk);
+    end
+    else begin
+      repeat (delay_edges) @(posedge reg_clk);
+    end
+    #1.1;
+    reg_rst_n = 1'b0;
+    #(reset_ns);
+    reg_rst_n = 1'b1;
+    reset_end = $realtime;
+    requester_hold_edges = 0;
+    register_push(1'b0, ID, '0, 1'b1, identity);
+    register_wait(identity);
+
+    if (!releasing && register_ack_time[number % 256] < reset_end)
+      fail($sformatf("access cut by reg_rst_n at %0d edges was not acknowledged after the reset", delay_edges));
+    if (write) begin
+      scratch_value = data;
+    end
+    else if (register_result[number % 256] !== prior) begin
+      fail($sformatf("read cut by reg_rst_n returned %h, expected %h", register_result[number % 256], prior));
+    end
+    register_read(SCRATCH, prior);
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    int number;
+    int identity;
+
+    for (int pass = 0; pass < 2; pass++)
+      for (int v = 0; v < vector_total; v++)
+        add_entry(v, vector_tag[v] + pass * vector_total, plan_total);
+    set_gaps(10, 10, 10, 10);
+    start_up();
+    sources_on = 1'b1;
+    register_write(SCRATCH, 32'h0F0F_0F0F);
+    register_read(SCRATCH, value);
+
+    register_cut(1'b1, 32'h1111_0001, 1, 1'b0, 1'b0, 32.0);
+    register_cut(1'b1, 32'h2222_0002, 2, 1'b0, 1'b0, 32.0);
+    register_cut(1'b1, 32'h3333_0003, 0, 1'b1, 1'b0, 32.0);
+    register_cut(1'b0, '0, 2, 1'b0, 1'b0, 32.0);
+    register_cut(1'b1, 32'h5555_0005, 2, 1'b0, 1'b0, 5.0);
+    register_cut(1'b0, '0, 0, 1'b1, 1'b0, 5.0);
+    register_cut(1'b1, 32'h6666_0006, 0, 1'b0, 1'b1, 5.0);
+
+    // A requester that is reset as well drops its request, so the write is made once or not at all.
+    requester_follows_reset = 1'b1;
+    register_push(1'b1, SCRATCH, 32'h7777_0007, 1'b0, number);
+    register_started(number);
+    repeat (2) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b0;
+    register_push(1'b0, ID, '0, 1'b1, identity);
+    #32.0;
+    reg_rst_n = 1'b1;
+    register_wait(identity);
+    requester_follows_reset = 1'b0;
+    scratch_other = 32'h7777_0007;
+    scratch_other_valid = 1'b1;
+    register_read(SCRATCH, value);
+    $display("reset_reg: SCRATCH after a dropped write reads %h", value);
+
+    register_sweep_reads();
+    wait_done(60000);
+    final_registers();
+  endtask
+
+  // the rst_n edge falls from 1 ns to 5 ns after the reg_clk edge that raises reg_req, around the edge that registers it
+  task automatic test_reset_sweep();
+    localparam int STEPS = 20;
+    logic [31:0] prior;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int number;
+    int taken_count [2];
+    int waited_count [2];
+    bit taken;
+    bit previous_taken;
+    string outcome;
+    real offset;
+    realtime target;
+    realtime rise_time;
+
+    for (int v = 0; v < vector_total && v < 4; v++)
+      add_entry(v, vector_tag[v], 7 - v);
+    start_up();
+    taken_count = '{0, 0};
+    waited_count = '{0, 0};
+
+    for (int write = 1; write >= 0; write--) begin
+      for (int step = 0; step < STEPS; step++) begin
+        offset = -3.0 + step * reg_clk_period / STEPS;
+        prior = 32'h5000_0000 | (step << 8) | write;
+        data = 32'hA000_0000 | (step << 8) | write;
+        register_write(SCRATCH, prior);
+        register_read(SCRATCH, value);
+        wait_cycles(4);
+
+        register_push(write[0], SCRATCH, data, 1'b0, number);
+        register_started(number);
+        target = register_request_time[number % 256] + reg_clk_period + offset;
+        if (target < $realtime)
+          fail($sformatf("sweep point %.2f ns passed before the request was seen", reg_clk_period + offset));
+        else
+          #(target - $realtime);
+        rst_n = 1'b0;
+        wait_cycles(48);
+        #0.29;
+        rst_n = 1'b1;
+        rise_time = $realtime;
+        register_wait(number);
+        taken = register_ack_time[number % 256] < rise_time;
+        outcome = "waited";
+        if (taken)
+          outcome = "taken";
+
+        if (write) begin
+          register_read(SCRATCH, value, 1'b0);
+          expected = taken ? 32'h0 : data;
+          if (value !== expected)
+            fail($sformatf("write with rst_n %.2f ns after the request edge (%s): SCRATCH reads %h, expected %h",
+                           reg_clk_period + offset, outcome, value, expected));
+          scratch_value = value;
+        end
+        else begin
+          value = register_result[number % 256];
+          expected = taken ? prior : 32'h0;
+          if (value !== expected)
+            fail($sformatf("read with rst_n %.2f ns after the request edge (%s): returned %h, expected %h",
+                           reg_clk_period + offset, outcome, value, expected));
+        end
+        if (taken)
+          taken_count[write]++;
+        else
+          waited_count[write]++;
+        if (step > 0 && taken != previous_taken && write)
+          $display("reset_sweep: writes are taken with rst_n falling %.2f ns or more after the request edge", reg_clk_period + offset);
+        if (step > 0 && taken != previous_taken && !write)
+          $display("reset_sweep: reads are taken with rst_n falling %.2f ns or more after the request edge", reg_clk_period + offset);
+        previous_taken = taken;
+        wait_cycles(8);
+      end
+    end
+    $display("reset_sweep: writes taken %0d, waited %0d; reads taken %0d, waited %0d",
+             taken_count[1], waited_count[1], taken_count[0], waited_count[0]);
+    if (taken_count[0] == 0 || taken_count[1] == 0 || waited_count[0] == 0 || waited_count[1] == 0)
+      fail("the sweep did not cross the point at which the clk side takes a request");
+
+    sources_on = 1'b1;
+    wait_done(20000);
+    final_registers();
+  endtask
+
+  task automatic test_regport();
+    logic [31:0] value;
+    logic [31:0] again;
+    int number;
+
+    start_up();
+
+    // idle port
+    register_sweep_reads();
+    register_write(SCRATCH, 32'hFFFF_FFFF);
+    register_read(SCRATCH, value);
+    register_write(SCRATCH, 32'h0000_0000);
+    register_read(SCRATCH, value);
+    register_write(SCRATCH, 32'hA5A5_A5A5);
+    register_read(SCRATCH, value);
+    register_write(SCRATCH, 32'h5A5A_5A5A);
+    register_write(ID, 32'hFFFF_FFFF);
+    register_write(STATUS, 32'hFFFF_FFFF);
+    for (int a = 7; a < 16; a++)
+      register_write(a[3:0], 32'hFFFF_FFFF);
+    register_sweep_reads();
+
+    // back to back while the core streams
+    for (int v = 0; v < 4 && v < vector_total; v++)
+      add_entry(v, vector_tag[v], v + 2);
+    sources_on = 1'b1;
+    while (!stream_done()) begin
+      for (int a = 0; a < 16; a++)
+        register_push(1'b0, a[3:0], '0, 1'b1, number);
+      register_push(1'b1, SCRATCH, $urandom, 1'b1, number);
+      register_push(1'b0, SCRATCH, '0, 1'b1, number);
+      register_wait(number);
+    end
+
+    // back to back while results stall
+    result_hold = 1'b1;
+    for (int v = 4; v < 6 && v < vector_total; v++)
+      add_entry(v, vector_tag[v], v + 2);
+    wait_cycles(1500);
+    register_sweep_reads();
+    register_read(STATUS, value, 1'b0);
+    if (!value[0])
+      fail($sformatf("STATUS %h with results waiting in the FIFO", value));
+    register_read(RESULT_COUNT, value);
+    wait_cycles(200);
+    register_read(RESULT_COUNT, again);
+    if (again != value)
+      fail($sformatf("RESULT_COUNT moved from %0d to %0d with res_ready low", value, again));
+    register_write(RESULT_COUNT, 32'h0);
+    register_read(RESULT_COUNT, value);
+    register_write(VECTOR_COUNT, 32'h1);
+    register_read(VECTOR_COUNT, value);
+    result_hold = 1'b0;
+    wait_done(20000);
+    wait_cycles(2 * COUNTER_LAG + 64);
+    status_expected = 0;
+    register_sweep_reads();
+    status_expected = -1;
+
+    // builds whose weights have not started
+    weight_stop_entry = plan_total;
+    weight_stop_beat = 0;
+    add_entry(6 % vector_total, vector_tag[6 % vector_total] + 64, 3);
+    wait_cycles(800);
+    status_expected = 3'b010;
+    register_sweep_reads();
+    add_entry(7 % vector_total, vector_tag[7 % vector_total] + 64, 6);
+    wait_cycles(800);
+    status_expected = 3'b100;
+    register_sweep_reads();
+    status_expected = -1;
+    weight_stop_entry = -1;
+    wait_done(20000);
+
+    // write clears
+    wait_cycles(2 * COUNTER_LAG + 64);
+    for (int a = 2; a < 6; a++)
+      register_write(a[3:0], 32'hFFFF_FFFF);
+    register_sweep_reads();
+    final_registers();
+  endtask
+
+  // run
+
+  initial begin
+    string case_name;
+    string case_directory;
+    int seed;
+
+    case_directory = "tests/cases";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_directory));
+    void'($value$plusargs("seed=%d", seed));
+    case (test_name)
+      "workload", "regport":
+        case_name = "workload";
+      "multiblock", "absmax", "special", "pairing":
+        case_name = test_name;
+      "reset_core", "reset_reg", "reset_sweep":
+        case_name = "reset";
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    void'($urandom(seed));
+    load_case(case_directory, case_name);
+
+    case (test_name)
+      "workload": test_workload();
+      "multiblock": test_multiblock();
+      "absmax", "special": test_two_passes();
+      "pairing": test_pairing();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_sweep": test_reset_sweep();
+      "regport": test_regport();
+      default: ;
+    endcase
+    wait_cycles(16);
+    if (register_queue.size() != 0 || requester_state != IDLE)
+      fail("register accesses left over at the end");
+    finish_run();
+  end
+
+  initial begin
+    real limit_us;
+    limit_us = 80.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: no verdict after %.0f us; act entry %0d beat %0d, weight entry %0d beat %0d, %0d results outstanding",
+                   limit_us, act_entry, act_beat, weight_entry, weight_beat, expected_results.size()));
+    finish_run();
+  end
+
+endmodule

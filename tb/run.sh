@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# usage: tb/run.sh [test ...]   (default: every run listed in design.json)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/bench
+mkdir -p "$out"
+
+read -r -a files < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+if [ $# -gt 0 ]; then
+  runs=()
+  for test in "$@"; do
+    runs+=("+test=$test")
+  done
+fi
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  --x-initial unique --x-assign unique -O1 \
+  --Mdir "$out/obj" --top-module gemv_tile_tb -o bench \
+  sim/models/*.v "${files[@]}" tb/gemv_tile_tb.sv > "$out/build.log" 2>&1 || {
+  grep -m 5 '%Error' "$out/build.log" || tail -n 20 "$out/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+}
+
+passed=0
+failed=0
+for args in "${runs[@]}"; do
+  name=$(echo "$args" | tr -d '+' | tr ' ' ',')
+  log="$out/run.$name.log"
+  # shellcheck disable=SC2086
+  "$out/obj/bench" +verilator+seed+1 $args "+period_ns=$period" > "$log" 2>&1 || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
+  figure=$(sed -n 's/^FIGURE //p' "$log" | tr '\n' ' ')
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    printf '%-20s PASS  %6s s  %s\n' "$name" "${cpu:-?}" "$figure"
+  else
+    failed=$((failed + 1))
+    printf '%-20s FAIL  %6s s  %s\n' "$name" "${cpu:-?}" "${verdict:-no verdict, see $log}"
+  fi
+done
+echo "$passed passed, $failed failed"
