@@ -104,13 +104,13 @@ def unpack_check(vector, act_beats, weight_beats):
         fail("tag %d: act_first placement" % vector.tag)
 
     blocks = vector.row_blocks
-    bits = bit_array([beat.data for beat in weight_beats], 1024).reshape(blocks, GROUPS, SLICES, ROWS, 4, 4)
+    bits = bit_array([beat.data for beat in weight_beats], 64 * ROWS).reshape(blocks, GROUPS, SLICES, ROWS, 4, 4)
     planes = bits.astype(np.int64) * np.array([1, 2, 4, -8]).reshape(4, 1)
     weights = planes.sum(axis=4).transpose(0, 3, 2, 1, 4).reshape(blocks * ROWS, -1)
     if not np.array_equal(weights, np.array(vector.weights)):
         fail("tag %d: weight beats do not decode to the matrix" % vector.tag)
 
-    bits = bit_array([beat.scale for beat in weight_beats], 32).reshape(blocks, BLOCKS, 32, SLICES, 8)
+    bits = bit_array([beat.scale for beat in weight_beats], 2 * ROWS).reshape(blocks, BLOCKS, 32, SLICES, ROWS // 2)
     strings = bits.transpose(0, 3, 1, 2, 4).reshape(blocks, SLICES, BLOCKS, ROWS, 16)
     scales = (strings.astype(np.int64) << np.arange(16)).sum(axis=4).transpose(0, 3, 1, 2).reshape(blocks * ROWS, -1)
     if not np.array_equal(scales, np.array(vector.scales)):

@@ -4,7 +4,7 @@ from fractions import Fraction
 
 from fp32 import CANONICAL_NAN, bf16_to_fp32, fp32_add, fp32_mul, int_to_fp32
 
-ROWS = 16
+ROWS = 12
 SLICES = 4
 SLICE_LENGTH = 1024
 K = SLICES * SLICE_LENGTH

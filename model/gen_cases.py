@@ -185,20 +185,20 @@ def special_case():
     vector = make_vector(rng, 2, slices)
     scales = vector.scales
     scales[1][0] = ZERO
-    scales[2][5] = NEGATIVE_ZERO
-    scales[3][9] = 0x0001
-    scales[4][20] = 0x807F
-    scales[5][3] = POSITIVE_INFINITY
+    scales[1][5] = NEGATIVE_ZERO
+    scales[2][9] = 0x0001
+    scales[2][20] = 0x807F
+    scales[3][3] = POSITIVE_INFINITY
+    scales[4][12] = POSITIVE_INFINITY
+    scales[5][13] = NEGATIVE_INFINITY
     scales[6][12] = POSITIVE_INFINITY
-    scales[7][13] = NEGATIVE_INFINITY
-    scales[8][12] = POSITIVE_INFINITY
-    scales[8][20] = NEGATIVE_INFINITY
-    scales[9][30] = 0x7FC0
-    scales[10][16] = 0xFFFF
-    scales[11][31] = 0x7F81
-    scales[12] = [rng.randrange(1, 128) | random_sign(rng) for _ in range(32)]
-    scales[13] = [ZERO] * 32
-    scales[14] = [random_sign(rng) for _ in range(32)]
+    scales[6][20] = NEGATIVE_INFINITY
+    scales[7][30] = 0x7FC0
+    scales[8][16] = 0xFFFF
+    scales[8][31] = 0x7F81
+    scales[9] = [rng.randrange(1, 128) | random_sign(rng) for _ in range(32)]
+    scales[10] = [ZERO] * 32
+    scales[11] = [random_sign(rng) for _ in range(32)]
     vectors.append(vector)
 
     # overflow at the block product, the dequantize step and the final sum

@@ -1,5 +1,5 @@
 module gemv_slice_scale #(
-  parameter int ROWS = 16
+  parameter int ROWS = 12
 ) (
   input  logic               clk,
   input  logic               reset,

@@ -1,5 +1,5 @@
 module gemv_tile_label #(
-  parameter int ROWS = 16
+  parameter int ROWS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

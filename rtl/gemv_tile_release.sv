@@ -1,5 +1,5 @@
 module gemv_tile_release #(
-  parameter int ROWS = 16,
+  parameter int ROWS = 12,
   parameter int STRIP_STAGES = 2
 ) (
   input  logic        clk,

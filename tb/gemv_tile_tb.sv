@@ -2,7 +2,7 @@
 
 module gemv_tile_tb;
 
-  localparam int ROWS = 16;
+  localparam int ROWS = 12;
   localparam int GROUPS = 256;
   localparam int ACT_CAPACITY = 8192;
   localparam int WEIGHT_CAPACITY = 16384;
@@ -10,7 +10,7 @@ module gemv_tile_tb;
   localparam int VECTOR_CAPACITY = 64;
   localparam int PLAN_CAPACITY = 64;
   localparam int HISTORY = 256;
-  localparam logic [31:0] ID_VALUE = 32'h4147_0010;
+  localparam logic [31:0] ID_VALUE = {16'h4147, 8'h00, 8'(ROWS)};
 
   // a counter may lag the port event that it counts by this many cycles
   localparam int COUNTER_LAG = 16;
@@ -276,9 +276,10 @@ module gemv_tile_tb;
 
   function automatic logic [1055:0] ordered_weight(logic [1055:0] beat, int order);
     logic [1055:0] ordered;
+    ordered = '0;
     for (int k = 0; k < 4; k++) begin
-      ordered[256*k +: 256] = beat[256*SLICE_ORDER[order][k] +: 256];
-      ordered[1024 + 8*k +: 8] = beat[1024 + 8*SLICE_ORDER[order][k] +: 8];
+      ordered[16*ROWS*k +: 16*ROWS] = beat[16*ROWS*SLICE_ORDER[order][k] +: 16*ROWS];
+      ordered[1024 + ROWS/2*k +: ROWS/2] = beat[1024 + ROWS/2*SLICE_ORDER[order][k] +: ROWS/2];
     end
     return ordered;
   endfunction
