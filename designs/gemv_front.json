@@ -22,7 +22,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "gemv_tile_tb",
