@@ -14,3 +14,7 @@ include flow/pnr.mk
 
 clean:
 	rm -rf $(BUILD)/gemv_*
+
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -20,13 +20,13 @@ name = "fakeram_256x128"
 name = "gemv_slice"
 lef = "build/gemv_slice/gemv_slice.lef"
 gds = "build/gemv_slice/final.gds"
-lib = { slow = "build/gemv_slice/gemv_slice_slow.lib", fast = "build/gemv_slice/gemv_slice_fast.lib" }
+lib = { slow = "build/gemv_slice/gemv_slice_slow.lib", typical = "build/gemv_slice/gemv_slice_typ.lib", fast = "build/gemv_slice/gemv_slice_fast.lib" }
 
 [[macro]]
 name = "gemv_front"
 lef = "build/gemv_front/gemv_front.lef"
 gds = "build/gemv_front/final.gds"
-lib = { slow = "build/gemv_front/gemv_front_slow.lib", fast = "build/gemv_front/gemv_front_fast.lib" }
+lib = { slow = "build/gemv_front/gemv_front_slow.lib", typical = "build/gemv_front/gemv_front_typ.lib", fast = "build/gemv_front/gemv_front_fast.lib" }
 
 [[mode]]
 name = "func"
