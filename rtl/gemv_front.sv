@@ -48,61 +48,61 @@ module gemv_front (
   logic                  read_side;
   logic [7:0]            read_address;
   logic [1:0][255:0]     read_data;
-  logic [1:0]            side_release;
-  logic [1:0]            loaded_clear;
-  logic [1:0]            loaded;
+  logic [1:0]            write_free;
+  logic [1:0]            factor_release;
   logic [1:0][3:0][14:0] absmax;
   logic [1:0][3:0]       special;
   logic [1:0][7:0]       tag;
 
   gemv_front_load u_load (
-    .clk           (clk),
-    .reset         (reset),
-    .act_valid     (act_valid),
-    .act_ready     (act_ready),
-    .act_first     (act_first),
-    .act_tag       (act_tag),
-    .act_data      (act_data),
-    .fwd_valid     (fwd_valid),
-    .fwd_ready     (fwd_ready),
-    .fwd_first     (fwd_first),
-    .fwd_tag       (fwd_tag),
-    .fwd_data      (fwd_data),
-    .write_enable  (write_enable),
-    .write_side    (write_side),
-    .write_address (write_address),
-    .side_release  (side_release),
-    .loaded_clear  (loaded_clear),
-    .loaded        (loaded),
-    .absmax        (absmax),
-    .special       (special),
-    .tag           (tag),
-    .act_dropped   (act_dropped),
-    .vector_loaded (vector_loaded)
+    .clk            (clk),
+    .reset          (reset),
+    .act_valid      (act_valid),
+    .act_ready      (act_ready),
+    .act_first      (act_first),
+    .act_tag        (act_tag),
+    .act_data       (act_data),
+    .fwd_valid      (fwd_valid),
+    .fwd_ready      (fwd_ready),
+    .fwd_first      (fwd_first),
+    .fwd_tag        (fwd_tag),
+    .fwd_data       (fwd_data),
+    .write_enable   (write_enable),
+    .write_side     (write_side),
+    .write_address  (write_address),
+    .write_free     (write_free),
+    .factor_release (factor_release),
+    .absmax         (absmax),
+    .special        (special),
+    .tag            (tag),
+    .act_dropped    (act_dropped),
+    .vector_loaded  (vector_loaded)
   );
 
   gemv_front_build u_build (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .loaded       (loaded),
-    .loaded_clear (loaded_clear),
-    .side_release (side_release),
-    .absmax       (absmax),
-    .special      (special),
-    .tag          (tag),
-    .read_enable  (read_enable),
-    .read_side    (read_side),
-    .read_address (read_address),
-    .read_data    (read_data),
-    .tb_valid     (tb_valid),
-    .tb_address   (tb_address),
-    .tb_data      (tb_data),
-    .tb_factor    (tb_factor),
-    .tb_ready     (tb_ready),
-    .build_grant  (build_grant),
-    .build_start  (build_start),
-    .build_tag    (build_tag)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .write_enable   (write_enable),
+    .write_side     (write_side),
+    .write_address  (write_address),
+    .write_free     (write_free),
+    .factor_release (factor_release),
+    .absmax         (absmax),
+    .special        (special),
+    .tag            (tag),
+    .read_enable    (read_enable),
+    .read_side      (read_side),
+    .read_address   (read_address),
+    .read_data      (read_data),
+    .tb_valid       (tb_valid),
+    .tb_address     (tb_address),
+    .tb_data        (tb_data),
+    .tb_factor      (tb_factor),
+    .tb_ready       (tb_ready),
+    .build_grant    (build_grant),
+    .build_start    (build_start),
+    .build_tag      (build_tag)
   );
 
   // two sides of two macros each, lanes 0-7 in the low macro

@@ -17,10 +17,9 @@ module gemv_front_load (
   output logic                  write_enable,
   output logic                  write_side,
   output logic [7:0]            write_address,
+  input  logic [1:0]            write_free,
 
-  input  logic [1:0]            side_release,
-  input  logic [1:0]            loaded_clear,
-  output logic [1:0]            loaded,
+  input  logic [1:0]            factor_release,
   output logic [1:0][3:0][14:0] absmax,
   output logic [1:0][3:0]       special,
   output logic [1:0][7:0]       tag,
@@ -88,11 +87,11 @@ module gemv_front_load (
   logic [7:0] beat_count;
   logic       in_vector;
   logic       load_side;
-  logic [1:0] side_taken;
+  logic [1:0] held;
 
   logic       in_vector_next;
   logic       load_side_next;
-  logic [1:0] side_taken_next;
+  logic [1:0] held_next;
   logic [1:0] side_completed;
 
   assign accept = act_valid && act_ready;
@@ -101,24 +100,31 @@ module gemv_front_load (
   assign beat_index = act_first ? 8'd0 : beat_count;
   assign complete = keep && beat_index == 8'd255;
 
-  // a side is taken from the acceptance of its beat 255 until its build has read group 255
+  // A side is held from the acceptance of its beat 255 until its build has
+  // looked up the factors. Only the tag and absmax registers wait for that.
+  // The beats of the next vector may be accepted earlier and wait for their
+  // write in the forward buffer.
   assign side_completed = complete ? (load_side ? 2'b10 : 2'b01) : 2'b00;
   assign in_vector_next = keep ? !complete : in_vector;
   assign load_side_next = load_side ^ complete;
-  assign side_taken_next = (side_taken & ~side_release) | side_completed;
+  assign held_next = (held & ~factor_release) | side_completed;
 
-  // two-entry forward buffer, entry 0 drives fwd_
+  // two-entry forward buffer
+  // Entry 0 drives fwd_ and the sram write. It is free once the beat has been
+  // forwarded and written, in either order.
   beat_t incoming;
   beat_t entry0;
   beat_t entry1;
-  logic  entry0_valid;
+  logic  write_pending;
   logic  entry1_valid;
-  logic  entry0_fresh;
   logic  entry0_open;
+  logic  entry0_fill;
   logic  entry1_valid_next;
 
   assign incoming = {load_side, beat_index, act_tag, act_first, act_data};
-  assign entry0_open = !entry0_valid || fwd_ready;
+  assign write_enable = write_pending && write_free[entry0.side];
+  assign entry0_open = (!fwd_valid || fwd_ready) && (!write_pending || write_enable);
+  assign entry0_fill = entry0_open && (entry1_valid || keep);
   assign entry1_valid_next = entry1_valid ? !entry0_open : keep && !entry0_open;
 
   always_ff @(posedge clk) begin
@@ -127,24 +133,31 @@ module gemv_front_load (
       in_vector <= 1'b0;
       load_side <= 1'b0;
       beat_count <= 8'd0;
-      side_taken <= 2'b00;
-      entry0_valid <= 1'b0;
+      held <= 2'b00;
+      fwd_valid <= 1'b0;
+      write_pending <= 1'b0;
       entry1_valid <= 1'b0;
-      entry0_fresh <= 1'b0;
       act_dropped <= 1'b0;
+      vector_loaded <= 1'b0;
     end else begin
       // looks one beat ahead, since act_ready is a register
-      act_ready <= !entry1_valid_next && (in_vector_next || !side_taken_next[load_side_next]);
+      act_ready <= !entry1_valid_next && (in_vector_next || !held_next[load_side_next]);
       in_vector <= in_vector_next;
       load_side <= load_side_next;
-      side_taken <= side_taken_next;
+      held <= held_next;
       if (keep) begin
         beat_count <= beat_index + 8'd1;
       end
-      entry0_valid <= entry0_open ? entry1_valid || keep : 1'b1;
+      if (entry0_fill) begin
+        fwd_valid <= 1'b1;
+        write_pending <= 1'b1;
+      end else begin
+        fwd_valid <= fwd_valid && !fwd_ready;
+        write_pending <= write_pending && !write_enable;
+      end
       entry1_valid <= entry1_valid_next;
-      entry0_fresh <= entry0_open && (entry1_valid || keep);
       act_dropped <= restart;
+      vector_loaded <= write_enable && entry0.index == 8'd255;
     end
   end
 
@@ -159,48 +172,44 @@ module gemv_front_load (
     end
   end
 
-  assign fwd_valid = entry0_valid;
   assign fwd_first = entry0.first;
   assign fwd_tag = entry0.tag;
   assign fwd_data = entry0.data;
 
-  // sram write, once per beat as it enters entry 0
-  assign write_enable = entry0_fresh;
   assign write_side = entry0.side;
   assign write_address = entry0.index;
 
+  // vector tag
   logic [7:0] tag_store [2];
 
   always_ff @(posedge clk) begin
-    if (entry0_fresh && entry0.first) begin
-      tag_store[entry0.side] <= entry0.tag;
+    if (keep && act_first) begin
+      tag_store[load_side] <= act_tag;
     end
   end
 
   assign tag[0] = tag_store[0];
   assign tag[1] = tag_store[1];
 
-  // absmax, pair stage then running stage
-  // A side counts as loaded only once its absmax is final, two cycles after the last write.
+  // absmax at acceptance, pair stage then running stage
+  // The value is final two cycles after beat 255 is accepted, which is no
+  // later than the cycle after its write, so the build's first read may follow
+  // the write directly.
   logic pair_valid;
   logic pair_first;
-  logic pair_last;
   logic pair_side;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= entry0_fresh;
+      pair_valid <= keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry0_fresh) begin
-      pair_first <= entry0.first;
-      pair_last <= entry0.index == 8'd255;
-      pair_side <= entry0.side;
-    end
+    pair_first <= act_first;
+    pair_side <= load_side;
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -212,12 +221,10 @@ module gemv_front_load (
     logic [14:0] prior;
 
     always_ff @(posedge clk) begin
-      if (entry0_fresh) begin
-        pair_low <= larger(magnitude(entry0.data[64*s +: 15]), magnitude(entry0.data[64*s+16 +: 15]));
-        pair_high <= larger(magnitude(entry0.data[64*s+32 +: 15]), magnitude(entry0.data[64*s+48 +: 15]));
-        pair_special <= is_special(entry0.data[64*s+7 +: 8]) || is_special(entry0.data[64*s+23 +: 8])
-          || is_special(entry0.data[64*s+39 +: 8]) || is_special(entry0.data[64*s+55 +: 8]);
-      end
+      pair_low <= larger(magnitude(act_data[64*s +: 15]), magnitude(act_data[64*s+16 +: 15]));
+      pair_high <= larger(magnitude(act_data[64*s+32 +: 15]), magnitude(act_data[64*s+48 +: 15]));
+      pair_special <= is_special(act_data[64*s+7 +: 8]) || is_special(act_data[64*s+23 +: 8])
+        || is_special(act_data[64*s+39 +: 8]) || is_special(act_data[64*s+55 +: 8]);
     end
 
     assign prior = pair_first ? 15'd0 : running[pair_side];
@@ -233,16 +240,6 @@ module gemv_front_load (
     assign absmax[1][s] = running[1];
     assign special[0][s] = running_special[0];
     assign special[1][s] = running_special[1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      loaded <= 2'b00;
-      vector_loaded <= 1'b0;
-    end else begin
-      loaded <= (loaded & ~loaded_clear) | (pair_valid && pair_last ? (pair_side ? 2'b10 : 2'b01) : 2'b00);
-      vector_loaded <= pair_valid && pair_last;
-    end
   end
 
 endmodule
