@@ -177,3 +177,36 @@ No equivalence, gate-level simulation or placement was run on these
 netlists. The timing above has no wires and no clock tree. The tile's
 structure and crossings ran without partition Liberty, so paths through the
 partitions were not judged.
+
+Choice of ROWS
+--------------
+
+The slice was synthesized again with the same script at ``ROWS`` = 12 and 14
+(the parameter set on the slice's top by ``read_slang -G``, the script otherwise
+unchanged), to set ``ROWS`` nearest the slice estimate of 21,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROWS``
+     - Slice cells
+     - Cell area with SRAM (um2)
+     - Sequential area (um2)
+   * - 12
+     - 28,172
+     - 5,523
+     - 1,027
+   * - 14
+     - 31,174
+     - 5,903
+     - 1,140
+   * - 16
+     - 34,466
+     - 6,358
+     - 1,296
+
+Every value stays above the estimate, and 12 comes nearest, so ``ROWS`` is 12.
+The weight stream is then 768 bits, the scale sideband 24 bits, and the row rate
+12 rows every 256 cycles. After the change, ``make synth`` gave the slice 28,168
+cells (3,521 flops) and the tile's own logic 23,609 cells (7,016 flops, 41 clock
+gates).
