@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=multiblock",
@@ -80,7 +80,9 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_sweep",
-      "+test=regport"
+      "+test=regport",
+      "+test=arith",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/plan.rst",

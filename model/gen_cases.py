@@ -228,6 +228,245 @@ def reset_case():
     return [random_vector(rng, tag) for tag in range(10, 16)]
 
 
+# arithmetic case
+# Slices hold 2^0 to 2^6 and then 127 in every block, so both factors are 1.0 and the levels equal the values.
+# Any block sum from SUM_LOW to SUM_HIGH is then reached with weights of 0 and 1 on the first seven elements
+# and of 7 or -8 on the others.
+
+FULL_SCALE = 0x42FE
+LADDER = 7
+SUM_HIGH = 847 * 127 + 126
+SUM_LOW = -968 * 127
+ZERO_BLOCK = (0, 0x3F80)
+
+
+def ladder_slice():
+    return [to_bf16(float(1 << (k % 128))) if k % 128 < LADDER else FULL_SCALE for k in range(SLICE_LENGTH)]
+
+
+def block_weights(rng, total):
+    assert SUM_LOW <= total <= SUM_HIGH
+    rest = total % 127
+    count = (total - rest) // 127
+    step = 7 if count >= 0 else -8
+    body = [step] * (count // step) + [count % step] * (count % step != 0)
+    body += [0] * (128 - LADDER - len(body))
+    rng.shuffle(body)
+    return [rest >> k & 1 for k in range(LADDER)] + body
+
+
+def row_weights(rng, sums):
+    # sums[s][b] is the block sum of slice s, block b
+    weights = []
+    for s in range(SLICES):
+        for b in range(model.BLOCKS):
+            weights.extend(block_weights(rng, sums[s][b]))
+    return weights
+
+
+def scale_code(significand, exponent, negative=False):
+    return int(negative) << 15 | (exponent + 127) << 7 | (significand - 128)
+
+
+def block_product(block):
+    total, code = block
+    return model.fp32_mul(model.int_to_fp32(total), model.bf16_to_fp32(code))
+
+
+def fp32_units(bits):
+    exponent = bits >> 23 & 0xFF
+    value = ((1 << 23) | (bits & 0x7FFFFF)) << (exponent - 1) if exponent else 0
+    return -value if bits >> 31 else value
+
+
+def normalization(a, b):
+    # class of an add of two normal operands: sign relation, exponent distance (2 for two or more) and the
+    # normalization shift, counted like the adder's leading-zero count (0 for a carry out, 1 for none)
+    exponent_a = a >> 23 & 0xFF
+    exponent_b = b >> 23 & 0xFF
+    if exponent_a in (0, 255) or exponent_b in (0, 255):
+        return None
+    kind = "sub" if (a ^ b) >> 31 else "add"
+    distance = min(abs(exponent_a - exponent_b), 2)
+    total = fp32_units(a) + fp32_units(b)
+    if total == 0:
+        return kind, distance, "zero"
+    return kind, distance, max(exponent_a, exponent_b) - abs(total).bit_length() + 24
+
+
+def accumulate(blocks):
+    classes = []
+    value = block_product(blocks[0])
+    for block in blocks[1:]:
+        term = block_product(block)
+        classes.append(normalization(value, term))
+        value = model.fp32_add(value, term)
+    return value, classes
+
+
+def cancellations(rng, tries=40000):
+    # one event for every class: a short chain of blocks and one block to add to its value
+    events = {}
+
+    def record(chain, block):
+        value, _ = accumulate(chain)
+        key = normalization(value, block_product(block))
+        if key is not None and key not in events:
+            events[key] = (chain, block)
+
+    # (2^23 + lift) x 2 against a full significand one binade lower, for the deepest shifts
+    complements = {}
+    for lift in (0, 1):
+        for significand in range(128, 256):
+            middle = ((1 << 24) + 2 * lift) // significand
+            for total in range(middle - 400, middle + 1):
+                rest = (1 << 24) + 2 * lift - total * significand
+                if 0 < total <= SUM_HIGH and total * significand < 1 << 24:
+                    complements.setdefault(rest.bit_length(), (lift, total, significand))
+    for lift, total, significand in complements.values():
+        record([(65536, scale_code(128, 8)), (lift, scale_code(128, 1))], (-total, scale_code(significand, 7)))
+
+    for _ in range(tries):
+        family = rng.randrange(4)
+        exponent = rng.randrange(-8, 8)
+        x = rng.randrange(1 << 12, SUM_HIGH)
+        if family == 0:
+            delta = rng.randrange(0, 1 << rng.randrange(1, 17))
+            y = max(1, min(SUM_HIGH, x + rng.choice((-delta, delta))))
+            code = scale_code(rng.randrange(128, 256), exponent)
+            record([(x, code)], (-y, code))
+        elif family == 1:
+            x = rng.randrange(1 << 16, 3 << 15)
+            y = rng.randrange(1, 1 << rng.randrange(1, 18))
+            record([(x, scale_code(128, exponent + 7)), (y, scale_code(128, exponent))], (-x, scale_code(128, exponent + 7)))
+        elif family == 2:
+            y = rng.randrange(1, SUM_HIGH) * rng.choice((-1, 1))
+            record([(x, scale_code(rng.randrange(128, 256), exponent))],
+                   (y, scale_code(rng.randrange(128, 256), exponent + rng.randrange(-3, 4))))
+        else:
+            significand = rng.randrange(129, 256)
+            y = max(1, min(SUM_HIGH, round(x * 256 / significand)))
+            record([(x, scale_code(128, exponent))], (-y, scale_code(significand, exponent - 1)))
+    return events
+
+
+def moved(blocks, offset):
+    return [(total, code + (offset << 7)) for total, code in blocks]
+
+
+def padded(blocks):
+    return blocks + [ZERO_BLOCK] * (model.BLOCKS - len(blocks))
+
+
+def cancel_rows(rng):
+    events = cancellations(rng)
+    keys = sorted(events, key=str)
+    whole = [chain + [block] for chain, block in (events[key] for key in keys)]
+    count = len(keys)
+    half = (count + 1) // 2
+    rows = []
+
+    # within a slice: two events per row, the first far below the second so that its residue cannot move it
+    for row in range(half):
+        slices = []
+        for s in range(SLICES):
+            first = whole[(2 * row + 7 * s) % count]
+            second = whole[(2 * row + 1 + 7 * s) % count]
+            slices.append(padded(moved(first, -50) + second))
+        rows.append(slices)
+
+    # across slices: P0 + P1 and P2 + P3, then the final add with P1 = P3 = 0
+    for row in range(count):
+        chain, block = events[keys[row]]
+        other_chain, other_block = events[keys[(row + half) % count]]
+        rows.append([padded(chain), padded([block]), padded(other_chain), padded([other_block])])
+    for row in range(count):
+        chain, block = events[keys[row]]
+        rows.append([padded(chain), padded([]), padded([block]), padded([])])
+
+    while len(rows) % ROWS:
+        rows.append([padded([(rng.randrange(SUM_LOW, SUM_HIGH), random_scale(rng))]) for _ in range(SLICES)])
+    return keys, rows
+
+
+def shift_coverage(rows):
+    reached = {name: set() for name in ("slice0", "slice1", "slice2", "slice3", "pair01", "pair23", "final")}
+    one = 0x3F800000
+    for row in rows:
+        partials = []
+        for s, blocks in enumerate(row):
+            value, classes = accumulate(blocks)
+            reached["slice%d" % s].update(key for key in classes if key)
+            partials.append(model.fp32_mul(value, one))
+        for name, a, b in (("pair01", partials[0], partials[1]), ("pair23", partials[2], partials[3])):
+            reached[name].add(normalization(a, b))
+        low = model.fp32_add(partials[0], partials[1])
+        high = model.fp32_add(partials[2], partials[3])
+        reached["final"].add(normalization(low, high))
+    return reached
+
+
+def block_vector(rng, tag, rows):
+    slices = [ladder_slice() for _ in range(SLICES)]
+    activations = [code for part in slices for code in part]
+    weights = [row_weights(rng, [[total for total, _ in blocks] for blocks in row]) for row in rows]
+    scales = [[code for blocks in row for _, code in blocks] for row in rows]
+    return Vector(tag, activations, weights, scales)
+
+
+def arith_case():
+    rng = random.Random(107)
+    vectors = []
+
+    # block sums with every leading-bit position and both signs, into the int19 conversion
+    sums = [0, SUM_HIGH, SUM_LOW]
+    for bit in range(17):
+        high = min((2 << bit) - 1, SUM_HIGH)
+        sums += [1 << bit, -(1 << bit), high, -high, rng.randrange(1 << bit, high + 1), -rng.randrange(1 << bit, high + 1)]
+    rows = [[] for _ in range(2 * ROWS)]
+    for s in range(SLICES):
+        order = sums + [rng.randrange(SUM_LOW, SUM_HIGH) for _ in range(2 * ROWS * model.BLOCKS - len(sums))]
+        rng.shuffle(order)
+        for row in range(2 * ROWS):
+            rows[row].append([(order[model.BLOCKS * row + b], random_scale(rng, 121, 133)) for b in range(model.BLOCKS)])
+    vectors.append(block_vector(rng, 0, rows))
+
+    # partial sums that cancel to every normalization shift, in the slices and in the adder tree
+    keys, rows = cancel_rows(rng)
+    reached = shift_coverage(rows)
+    for name, classes in reached.items():
+        missing = set(keys) - classes
+        assert not missing, "%s misses %s" % (name, sorted(missing, key=str))
+    vectors.append(block_vector(rng, 1, rows))
+
+    # every slice below the small absmax, so every partial is a zero of the sign of its scales
+    slices = []
+    for absmax in (0x03FF, 0x0080, 0x0355, 0x03C0):
+        part = [rng.randrange(0x0080, absmax + 1) | random_sign(rng) for _ in range(SLICE_LENGTH)]
+        for k in rng.sample(range(SLICE_LENGTH), 100):
+            part[k] = rng.randrange(128) | random_sign(rng)
+        part[rng.randrange(SLICE_LENGTH)] = absmax | random_sign(rng)
+        slices.append(part)
+    # A result is -0 only when all four partials are, so the rows with negative scales alone show a slice whose
+    # levels are not zero.
+    scales = random_scales(rng, ROWS)
+    for row in range(ROWS):
+        if row < 8:
+            scales[row] = [code | 0x8000 for code in scales[row]]
+        elif row < 10:
+            scales[row] = [code & 0x7FFF for code in scales[row]]
+        else:
+            scales[row] = [code | 0x8000 if k < 2 * model.BLOCKS else code & 0x7FFF for k, code in enumerate(scales[row])]
+    vectors.append(make_vector(rng, 2, slices, scales=scales))
+
+    # absmax mantissas that the other cases leave out, for the factor tables
+    mantissas = [6, 14, 23, 88, 106, 124, 0, 127]
+    for tag in (3, 4):
+        slices = [random_slice(rng, rng.randrange(100, 151) << 7 | mantissas.pop(0)) for _ in range(SLICES)]
+        vectors.append(make_vector(rng, tag, slices, scales=balanced_scales(rng, ROWS, slices)))
+    return vectors
+
+
 CASES = {
     "workload": workload_case,
     "multiblock": multiblock_case,
@@ -235,6 +474,7 @@ CASES = {
     "special": special_case,
     "pairing": pairing_case,
     "reset": reset_case,
+    "arith": arith_case,
 }
 
 

@@ -8,15 +8,23 @@ module gemv_tile_tb;
   localparam int WEIGHT_CAPACITY = 16384;
   localparam int RESULT_CAPACITY = 4096;
   localparam int VECTOR_CAPACITY = 64;
-  localparam int PLAN_CAPACITY = 64;
+  localparam int PLAN_CAPACITY = 96;
   localparam int HISTORY = 256;
   localparam logic [31:0] ID_VALUE = {16'h4147, 8'h00, 8'(ROWS)};
 
   // a counter may lag the port event that it counts by this many cycles
   localparam int COUNTER_LAG = 16;
 
-  // outputs must be low from this many clock edges after a reset input falls
-  localparam int RESET_SETTLE = 4;
+  // A reset input acts on the tile RESET_DELAY edges after the first edge that samples it low, and the tile
+  // leaves reset RESET_DELAY edges after the first edge that samples it high.
+  localparam int RESET_DELAY = 3;
+  localparam int RESET_SETTLE = RESET_DELAY + 1;
+
+  // reg_ack rises at the earliest on this edge of reg_clk after the one that samples reg_req high
+  localparam int ACK_EDGES = 3;
+
+  // the clk side makes an access on this clk edge after the reg_clk edge that samples reg_req high
+  localparam int ACCESS_EDGES = 3;
 
   // a waiting stream beat must be taken this soon after rst_n rises
   localparam int RESTART_LIMIT = 8;
@@ -34,19 +42,38 @@ module gemv_tile_tb;
 
   real clk_period = 0.909;
   real reg_clk_period = 4.0;
+  int clk_period_ps = 909;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   int cycle = 0;
 
   initial begin
-    int period_ps;
     void'($value$plusargs("period_ns=%f", clk_period));
-    period_ps = int'(clk_period * 1000.0);
+    clk_period_ps = int'(clk_period * 1000.0);
     forever begin
-      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
-      #((period_ps / 2) / 1000.0) clk = 1'b0;
+      #((clk_period_ps - clk_period_ps / 2) / 1000.0) clk = 1'b1;
+      #((clk_period_ps / 2) / 1000.0) clk = 1'b0;
     end
   end
+
+  // Rising clk edge n, the one at which cycle reads n, comes at (clk_period_ps - clk_period_ps / 2) + n * clk_period_ps.
+  // This returns the first edge after a time, or -1 when an edge lies within 20 ps of it, because which side of
+  // the edge the time falls on is then a race.
+  function automatic int clk_edge_after(realtime when);
+    longint when_ps;
+    longint first_ps;
+    longint index;
+    longint elapsed;
+    when_ps = longint'(when * 1000.0);
+    first_ps = clk_period_ps - clk_period_ps / 2;
+    if (when_ps < first_ps)
+      return 0;
+    index = (when_ps - first_ps) / clk_period_ps;
+    elapsed = when_ps - (first_ps + index * clk_period_ps);
+    if (elapsed < 20 || clk_period_ps - elapsed < 20)
+      return -1;
+    return int'(index + 1);
+  endfunction
 
   // unrelated phase to clk
   initial begin
@@ -136,6 +163,22 @@ module gemv_tile_tb;
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata)
   );
+
+  // resets as the tile sees them
+  // Read on an edge, past[k] is the level that the edge k edges before sampled, so the tile is in reset on
+  // every edge with past[RESET_DELAY] low. Both start high so that nothing is judged before the first reset acts.
+  logic [RESET_SETTLE+1:1] rst_n_past = '1;
+  logic [RESET_SETTLE+1:1] reg_rst_n_past = '1;
+  int core_resets = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && rst_n_past[1])
+      core_resets <= core_resets + 1;
+    rst_n_past <= {rst_n_past[RESET_SETTLE:1], rst_n};
+  end
+
+  always @(posedge reg_clk)
+    reg_rst_n_past <= {reg_rst_n_past[RESET_SETTLE:1], reg_rst_n};
 
   // verdict
 
@@ -317,6 +360,13 @@ module gemv_tile_tb;
     plan_total++;
   endfunction
 
+  // the case's vectors over and over, with new tags on every pass
+  function automatic void add_next_entry();
+    int v;
+    v = plan_total % vector_total;
+    add_entry(v, vector_tag[v] + plan_total - v, plan_total);
+  endfunction
+
   function automatic bit entry_finished(int entry);
     return expected_owner.size() == 0 || expected_owner[0] > entry;
   endfunction
@@ -343,6 +393,12 @@ module gemv_tile_tb;
   int weight_stop_entry = -1;
   int weight_stop_beat = 0;
 
+  // a source leaves out one cycle before each marked beat
+  bit act_bubble [GROUPS] = '{default: 1'b0};
+  bit weight_bubble [GROUPS] = '{default: 1'b0};
+  bit act_bubbled = 1'b0;
+  bit weight_bubbled = 1'b0;
+
   int act_entry = 0;
   int act_beat = 0;
   int weight_entry = 0;
@@ -352,7 +408,7 @@ module gemv_tile_tb;
   int result_stall = 0;
   int forward_stall = 0;
 
-  // After rst_n both sources finish the vector that they are in, which the tile drops.
+  // Once rst_n acts both sources finish the vector that they are in, which the tile drops.
   // Both then go on from restart_entry, so that the pairing stays intact.
   int restart_entry = 0;
   bit restart_armed = 1'b0;
@@ -367,6 +423,7 @@ module gemv_tile_tb;
 
     // accepted beats
     if (act_valid && act_ready) begin
+      act_bubbled = 1'b0;
       act_beat++;
       if (act_beat >= plan_act_beats[act_entry]) begin
         act_entry++;
@@ -374,6 +431,7 @@ module gemv_tile_tb;
       end
     end
     if (w_valid && w_ready) begin
+      weight_bubbled = 1'b0;
       weight_beat++;
       if (weight_beat >= vector_weight_beats[plan_vector[weight_entry]]) begin
         weight_entry++;
@@ -382,7 +440,7 @@ module gemv_tile_tb;
     end
 
     // restart after rst_n
-    if (!rst_n && !restart_armed) begin
+    if (!rst_n_past[RESET_DELAY] && !restart_armed) begin
       restart_armed = 1'b1;
       restart_entry = act_entry + (act_beat > 0 ? 1 : 0);
       if (weight_entry + (weight_beat > 0 ? 1 : 0) > restart_entry)
@@ -390,15 +448,15 @@ module gemv_tile_tb;
       act_jump = 1'b1;
       weight_jump = 1'b1;
     end
-    if (rst_n)
+    if (rst_n_past[RESET_DELAY])
       restart_armed = 1'b0;
     if (act_jump && act_beat == 0) begin
       act_entry = restart_entry;
-      act_jump = !rst_n;
+      act_jump = !rst_n_past[RESET_DELAY];
     end
     if (weight_jump && weight_beat == 0) begin
       weight_entry = restart_entry;
-      weight_jump = !rst_n;
+      weight_jump = !rst_n_past[RESET_DELAY];
     end
     while (weight_entry < plan_total && weight_beat == 0 && !plan_weights[weight_entry])
       weight_entry++;
@@ -414,6 +472,10 @@ module gemv_tile_tb;
     end
     if (act_gap_percent > 0 && $urandom_range(99) < act_gap_percent)
       act_show = 1'b0;
+    if (act_show && act_bubble[act_beat] && !act_bubbled) begin
+      act_show = 1'b0;
+      act_bubbled = 1'b1;
+    end
     act_word = '0;
     if (act_entry < plan_total) begin
       act_word = act_memory[vector_act_start[plan_vector[act_entry]] + act_beat];
@@ -436,6 +498,10 @@ module gemv_tile_tb;
     end
     if (weight_gap_percent > 0 && $urandom_range(99) < weight_gap_percent)
       weight_show = 1'b0;
+    if (weight_show && weight_bubble[weight_beat] && !weight_bubbled) begin
+      weight_show = 1'b0;
+      weight_bubbled = 1'b1;
+    end
     weight_word = '0;
     if (weight_entry < plan_total) begin
       weight_word = weight_memory[vector_weight_start[plan_vector[weight_entry]] + weight_beat];
@@ -465,7 +531,6 @@ module gemv_tile_tb;
   // scoreboard
 
   bit checking = 1'b0;
-  bit previous_rst_n = 1'b0;
   bit forward_dropping = 1'b1;
   bit act_loading = 1'b0;
   int act_loaded_beats = 0;
@@ -482,6 +547,17 @@ module gemv_tile_tb;
   int counter_history [4][HISTORY];
   int counter_base_low [4] = '{0, 0, 0, 0};
   int counter_base_high [4] = '{0, 0, 0, 0};
+
+  // RESULT_COUNT counts a transfer on the second edge after it, so its value is known exactly
+  // when the clk edge of every access is known
+  bit result_exact = 1'b0;
+  int result_base = 0;
+  int exact_reads = 0;
+
+  bit result_stalled = 1'b0;
+  bit forward_stalled = 1'b0;
+  logic [63:0] stalled_result;
+  logic [264:0] stalled_forward;
 
   always @(posedge clk) begin
     logic [264:0] forward_word;
@@ -549,6 +625,14 @@ module gemv_tile_tb;
         end
       end
 
+      // an output holds while its ready is low, unless the tile was reset on the edge before
+      if (rst_n_past[RESET_SETTLE]) begin
+        if (result_stalled && !(res_valid && res_data === stalled_result))
+          fail("res_valid or res_data changed while res_ready was low");
+        if (forward_stalled && !(fwd_valid && {fwd_first, fwd_tag, fwd_data} === stalled_forward))
+          fail("fwd_valid or the forward beat changed while fwd_ready was low");
+      end
+
       if (!sources_on || result_hold || forward_hold)
         last_output_cycle = cycle;
       if ((expected_results.size() > 0 || expected_forward.size() > 0) && cycle - last_output_cycle > PROGRESS_LIMIT) begin
@@ -558,8 +642,13 @@ module gemv_tile_tb;
       end
     end
 
-    // everything in the tile is lost to rst_n
-    if (rst_n && !previous_rst_n) begin
+    result_stalled = res_valid && !res_ready;
+    forward_stalled = fwd_valid && !fwd_ready;
+    stalled_result = res_data;
+    stalled_forward = {fwd_first, fwd_tag, fwd_data};
+
+    // everything in the tile is lost to rst_n, from the first edge out of reset on it starts afresh
+    if (rst_n_past[RESET_DELAY] && !rst_n_past[RESET_DELAY+1]) begin
       checking = 1'b1;
       expected_forward.delete();
       expected_results.delete();
@@ -576,8 +665,9 @@ module gemv_tile_tb;
         counter_base_low[c] = counter_events[c];
         counter_base_high[c] = counter_events[c];
       end
+      result_base = counter_events[0];
+      result_exact = 1'b1;
     end
-    previous_rst_n = rst_n;
 
     for (int c = 0; c < 4; c++)
       counter_history[c][cycle % HISTORY] = counter_events[c];
@@ -595,28 +685,17 @@ module gemv_tile_tb;
 
   // stream protocol
 
-  int core_reset_edges = 0;
-  int register_reset_edges = 0;
   int register_reset_recent = 0;
 
-  always @(posedge clk)
-    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
-
-  always @(posedge reg_clk) begin
-    register_reset_edges <= reg_rst_n ? 0 : register_reset_edges + 1;
+  always @(posedge reg_clk)
     register_reset_recent <= reg_rst_n ? (register_reset_recent > 0 ? register_reset_recent - 1 : 0) : RESET_SETTLE + 1;
-  end
 
-  assert property (@(posedge clk) core_reset_edges >= RESET_SETTLE |-> !w_ready && !act_ready && !res_valid && !fwd_valid)
+  // outputs are low after every edge on which the tile is in reset, and both readies are up after the first one out
+  assert property (@(posedge clk) !rst_n_past[RESET_SETTLE] |-> !w_ready && !act_ready && !res_valid && !fwd_valid)
     else fail($sformatf("under rst_n: w_ready %b act_ready %b res_valid %b fwd_valid %b", w_ready, act_ready, res_valid, fwd_valid));
 
-  assert property (@(posedge clk) disable iff (!checking || !rst_n || core_reset_edges != 0)
-                   res_valid && !res_ready |=> res_valid && $stable(res_data))
-    else fail("res_valid or res_data changed while res_ready was low");
-
-  assert property (@(posedge clk) disable iff (!checking || !rst_n || core_reset_edges != 0)
-                   fwd_valid && !fwd_ready |=> fwd_valid && $stable({fwd_first, fwd_tag, fwd_data}))
-    else fail("fwd_valid or the forward beat changed while fwd_ready was low");
+  assert property (@(posedge clk) rst_n_past[RESET_SETTLE] && !rst_n_past[RESET_SETTLE+1] |-> w_ready && act_ready)
+    else fail($sformatf("first cycle out of rst_n: w_ready %b act_ready %b", w_ready, act_ready));
 
   // register port requester, four-phase on reg_clk
 
@@ -637,6 +716,12 @@ module gemv_tile_tb;
   int register_ack_cycle [256];
   realtime register_request_time [256];
   realtime register_ack_time [256];
+  int register_raise_edge [256];
+  int register_access_edge [256];
+  bit register_clean [256];
+  int register_core_resets [256];
+  int ack_edges_least = 1000;
+  int ack_edges_most = 0;
 
   // requester states
   localparam int IDLE = 0;
@@ -652,11 +737,21 @@ module gemv_tile_tb;
   int release_edge = 0;
   int status_expected = -1;
 
-  function automatic void check_register(register_access_t access, logic [31:0] value, int request_cycle, int ack_cycle);
+  // the access was made on the clk edge that the requester worked out, with no reset of either domain around it
+  function automatic bit access_timed(int slot);
+    return register_clean[slot] && register_access_edge[slot] >= 0 && register_core_resets[slot] == core_resets;
+  endfunction
+
+  function automatic void check_register(register_access_t access, logic [31:0] value, int slot);
     int counter;
     int low;
     int high;
+    int expected;
+    int request_cycle;
+    int ack_cycle;
 
+    request_cycle = register_request_cycle[slot];
+    ack_cycle = register_ack_cycle[slot];
     if (access.write) begin
       if (access.address == SCRATCH) begin
         scratch_value = access.data;
@@ -666,6 +761,15 @@ module gemv_tile_tb;
         counter = int'(access.address) - 2;
         counter_base_low[counter] = events_at(counter, request_cycle - COUNTER_LAG);
         counter_base_high[counter] = events_at(counter, ack_cycle);
+
+        // the clear wins over the increment of the transfer one edge before it
+        if (counter == 0 && access_timed(slot)) begin
+          result_base = events_at(0, register_access_edge[slot] - 1);
+          result_exact = 1'b1;
+        end
+        else if (counter == 0 && register_core_resets[slot] == core_resets) begin
+          result_exact = 1'b0;
+        end
       end
       return;
     end
@@ -693,6 +797,12 @@ module gemv_tile_tb;
           low = 0;
         if (int'(value) < low || int'(value) > high)
           fail($sformatf("counter at address %h read %0d, expected %0d to %0d", access.address, value, low, high));
+        if (counter == 0 && result_exact && access_timed(slot)) begin
+          expected = events_at(0, register_access_edge[slot] - 2) - result_base;
+          exact_reads++;
+          if (int'(value) != expected)
+            fail($sformatf("RESULT_COUNT read %0d on clk edge %0d, expected %0d", value, register_access_edge[slot], expected));
+        end
       end
       STATUS: begin
         if (value[31:3] != 0)
@@ -715,6 +825,8 @@ module gemv_tile_tb;
     register_edge++;
     settled = reg_rst_n && register_reset_recent == 0;
     slot = requester_access.number % 256;
+    if (!reg_rst_n && requester_state != IDLE)
+      register_clean[slot] = 1'b0;
     if (requester_follows_reset && !reg_rst_n) begin
       if (requester_state != IDLE)
         register_finished++;
@@ -727,6 +839,15 @@ module gemv_tile_tb;
         requester_state = WAITING;
 
       if (requester_state == WAITING && reg_ack && settled) begin
+        if (register_clean[slot]) begin
+          if (register_edge - register_raise_edge[slot] < ACK_EDGES + 2)
+            fail($sformatf("reg_ack seen %0d reg_clk edges after reg_req rose, %0d at the least",
+                           register_edge - register_raise_edge[slot], ACK_EDGES + 2));
+          if (register_edge - register_raise_edge[slot] < ack_edges_least)
+            ack_edges_least = register_edge - register_raise_edge[slot];
+          if (register_edge - register_raise_edge[slot] > ack_edges_most)
+            ack_edges_most = register_edge - register_raise_edge[slot];
+        end
         register_result[slot] = reg_rdata;
         register_ack_cycle[slot] = cycle;
         register_ack_time[slot] = $realtime;
@@ -745,7 +866,7 @@ module gemv_tile_tb;
       end
       if (requester_state == RELEASING && !reg_ack && settled && register_edge > release_edge) begin
         if (requester_access.check)
-          check_register(requester_access, register_result[slot], register_request_cycle[slot], register_ack_cycle[slot]);
+          check_register(requester_access, register_result[slot], slot);
         register_finished++;
         requester_state = IDLE;
       end
@@ -754,6 +875,14 @@ module gemv_tile_tb;
         slot = requester_access.number % 256;
         register_request_cycle[slot] = cycle;
         register_request_time[slot] = $realtime;
+
+        // reg_req is sampled on the next edge, and the clk side makes the access ACCESS_EDGES clk edges later
+        register_raise_edge[slot] = register_edge;
+        register_access_edge[slot] = clk_edge_after($realtime + reg_clk_period);
+        if (register_access_edge[slot] >= 0)
+          register_access_edge[slot] += ACCESS_EDGES - 1;
+        register_clean[slot] = settled && rst_n && &rst_n_past;
+        register_core_resets[slot] = core_resets;
         reg_req <= 1'b1;
         reg_write <= requester_access.write;
         reg_addr <= requester_access.address;
@@ -763,7 +892,7 @@ module gemv_tile_tb;
     end
   end
 
-  assert property (@(posedge reg_clk) register_reset_edges >= RESET_SETTLE |-> !reg_ack)
+  assert property (@(posedge reg_clk) !reg_rst_n_past[RESET_SETTLE] |-> !reg_ack)
     else fail("reg_ack high under reg_rst_n");
 
   assert property (@(posedge reg_clk) disable iff (!register_checking || register_reset_recent != 0 || !reg_rst_n)
@@ -801,6 +930,24 @@ module gemv_tile_tb;
       end
     end
   endtask
+
+  // Queues a request that the idle requester raises on the next reg_clk edge, so that the clk edge of its access
+  // is known about ten cycles ahead. access is -1 when that edge cannot be told.
+  task automatic register_timed(bit write, logic [3:0] address, logic [31:0] data, bit check, output int number, output int access);
+    @(posedge reg_clk);
+    #0.1;
+    access = clk_edge_after($realtime - 0.1 + 2.0 * reg_clk_period);
+    if (access >= 0)
+      access += ACCESS_EDGES - 1;
+    if (requester_state != IDLE || reg_ack)
+      fail($sformatf("timed request to address %h with the requester busy", address));
+    register_push(write, address, data, check, number);
+  endtask
+
+  function automatic void check_timed(int number, int access);
+    if (register_access_edge[number % 256] != access)
+      fail($sformatf("request %0d raised on another reg_clk edge than planned", number));
+  endfunction
 
   task automatic register_started(int number);
     while (!(requester_state != IDLE && requester_access.number == number) && register_finished <= number)
@@ -1175,6 +1322,25 @@ module gemv_tile_tb;
     register_read(SCRATCH, value);
     $display("reset_reg: SCRATCH after a dropped write reads %h", value);
 
+    // One-edge reg_rst_n pulses, each followed by a request raised on a later edge. A request raised on the first
+    // edge that samples reg_rst_n high is set in req_q before the reset acts and is then acknowledged twice, so the
+    // requests start on the second edge.
+    for (int delay = 1; delay < 6; delay++) begin
+      @(posedge reg_clk);
+      #0.7;
+      reg_rst_n = 1'b0;
+      @(posedge reg_clk);
+      #0.7;
+      reg_rst_n = 1'b1;
+      repeat (delay) @(posedge reg_clk);
+      #0.1;
+      register_push(1'b1, SCRATCH, 32'h8800_0000 | delay, 1'b1, number);
+      register_push(1'b0, SCRATCH, '0, 1'b1, number);
+      register_wait(number);
+      if (register_result[number % 256] !== (32'h8800_0000 | delay))
+        fail($sformatf("write raised %0d edges after a reg_rst_n pulse: SCRATCH reads %h", delay, register_result[number % 256]));
+    end
+
     register_sweep_reads();
     wait_done(60000);
     final_registers();
@@ -1188,6 +1354,9 @@ module gemv_tile_tb;
     logic [31:0] value;
     logic [31:0] expected;
     int number;
+    int access;
+    int planned;
+    int rise;
     int taken_count [2];
     int waited_count [2];
     bit taken;
@@ -1262,6 +1431,44 @@ module gemv_tile_tb;
     if (taken_count[0] == 0 || taken_count[1] == 0 || waited_count[0] == 0 || waited_count[1] == 0)
       fail("the sweep did not cross the point at which the clk side takes a request");
 
+    // rst_n rising so that the tile leaves reset from three edges after the access edge to four edges before it
+    // Every access is made after the reset, on the first edge out of it at the earliest.
+    for (int write = 1; write >= 0; write--) begin
+      for (int offset = -3; offset <= 4; offset++) begin
+        prior = 32'h6000_0000 | ((offset + 8) << 8) | write;
+        data = 32'hB000_0000 | ((offset + 8) << 8) | write;
+        register_write(SCRATCH, prior);
+        @(posedge clk);
+        #0.2;
+        rst_n = 1'b0;
+        wait_cycles(12);
+
+        register_timed(write[0], SCRATCH, data, 1'b0, number, planned);
+        access = planned < 0 ? cycle + 11 : planned;
+        rise = access - offset - RESET_DELAY;
+        if (rise - 1 <= cycle)
+          fail($sformatf("rising sweep point %0d passed before the request was raised", offset));
+        while (cycle < rise - 1)
+          @(posedge clk);
+        #0.2;
+        rst_n = 1'b1;
+        register_wait(number);
+        check_timed(number, planned);
+
+        if (write) begin
+          register_read(SCRATCH, value, 1'b0);
+          if (value !== data)
+            fail($sformatf("write made %0d edges after the end of rst_n: SCRATCH reads %h, expected %h", offset, value, data));
+          scratch_value = value;
+        end
+        else if (register_result[number % 256] !== 32'h0) begin
+          fail($sformatf("read made %0d edges after the end of rst_n returned %h, expected the reset value 0",
+                         offset, register_result[number % 256]));
+        end
+        wait_cycles(8);
+      end
+    end
+
     sources_on = 1'b1;
     wait_done(20000);
     final_registers();
@@ -1271,6 +1478,9 @@ module gemv_tile_tb;
     logic [31:0] value;
     logic [31:0] again;
     int number;
+    int access;
+    int reads_before;
+    bit met;
 
     start_up();
 
@@ -1341,11 +1551,114 @@ module gemv_tile_tb;
     weight_stop_entry = -1;
     wait_done(20000);
 
+    // a clear on the edge of an increment, with a burst of results over it
+    met = 1'b0;
+    for (int attempt = 0; attempt < 4 && !met; attempt++) begin
+      result_hold = 1'b1;
+      for (int v = 0; v < 2; v++)
+        add_entry(v, vector_tag[v] + 96 + 2 * attempt, 4);
+      wait_cycles(1500);
+      register_timed(1'b1, RESULT_COUNT, '0, 1'b1, number, access);
+      if (access >= 0)
+        while (cycle < access - 8)
+          @(posedge clk);
+      result_hold = 1'b0;
+      register_wait(number);
+      check_timed(number, access);
+      if (access >= 0) begin
+        met = events_at(0, access - 1) - events_at(0, access - 2) == 1;
+        if (!met)
+          fail($sformatf("no result transfer on clk edge %0d, the edge before the clear", access - 1));
+      end
+      wait_done(20000);
+      reads_before = exact_reads;
+      register_read(RESULT_COUNT, value);
+      if (access >= 0 && exact_reads != reads_before + 1)
+        fail("RESULT_COUNT after the clear was not checked exactly");
+      $display("regport: clear on clk edge %0d met an increment, RESULT_COUNT reads %0d after the burst", access, value);
+    end
+    if (!met)
+      fail("no clear met an increment");
+
     // write clears
     wait_cycles(2 * COUNTER_LAG + 64);
     for (int a = 2; a < 6; a++)
       register_write(a[3:0], 32'hFFFF_FFFF);
     register_sweep_reads();
+    final_registers();
+  endtask
+
+  // rst_n low for exactly this many rising clk edges
+  task automatic pulse_reset(int edges);
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_weight_beat(int entry, int beat);
+    int start;
+    start = cycle;
+    while (!(weight_entry >= entry && weight_beat == beat)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("weight source never reached beat %0d of plan entry %0d", beat, entry));
+        finish_run();
+      end
+    end
+  endtask
+
+  // The pulses fall from beat 240 of a row block to past its results, so that one reset meets the block and the next
+  // build in every stage, and some of them last a single edge.
+  task automatic test_reset_pulse();
+    int offsets [16] = '{0, 5, 10, 14, 17, 20, 23, 26, 30, 35, 41, 48, 56, 65, 75, 88};
+    int widths [16] = '{1, 1, 2, 1, 1, 3, 1, 1, 2, 1, 1, 4, 1, 1, 2, 1};
+    int weight_groups [11] = '{0, 1, 2, 31, 32, 33, 127, 128, 224, 254, 255};
+    int act_groups [6] = '{0, 1, 2, 128, 254, 255};
+    int next;
+    int number;
+
+    while (plan_total < 12)
+      add_next_entry();
+    start_up();
+
+    // idle with every clock gate closed, then traffic with single bubbles at block and vector edges
+    wait_cycles(300);
+    foreach (weight_groups[k])
+      weight_bubble[weight_groups[k]] = 1'b1;
+    foreach (act_groups[k])
+      act_bubble[act_groups[k]] = 1'b1;
+    sources_on = 1'b1;
+    wait_entry(1, 20000);
+    weight_bubble = '{default: 1'b0};
+    act_bubble = '{default: 1'b0};
+
+    // both table sides built while the weights wait at a vector boundary, then back to back
+    weight_stop_entry = weight_entry + 2;
+    weight_stop_beat = 0;
+    wait_weight_beat(weight_stop_entry, 0);
+    wait_cycles(900);
+    weight_stop_entry = -1;
+
+    next = weight_entry + 1;
+    for (int i = 0; i < 16; i++) begin
+      while (plan_total < next + 4)
+        add_next_entry();
+      wait_weight_beat(next, 240);
+      wait_cycles(offsets[i]);
+      pulse_reset(widths[i]);
+      register_push(1'b0, ID, '0, 1'b1, number);
+      wait_cycles(RESET_SETTLE + 1);
+      next = restart_entry + 1;
+    end
+    while (plan_total < restart_entry + 4)
+      add_next_entry();
+    $display("reset_pulse: %0d pulses, sources restart at plan entry %0d of %0d after the last", 16, restart_entry, plan_total);
+    register_wait(number);
+
+    wait_done(60000);
     final_registers();
   endtask
 
@@ -1364,9 +1677,9 @@ module gemv_tile_tb;
     case (test_name)
       "workload", "regport":
         case_name = "workload";
-      "multiblock", "absmax", "special", "pairing":
+      "multiblock", "absmax", "special", "pairing", "arith":
         case_name = test_name;
-      "reset_core", "reset_reg", "reset_sweep":
+      "reset_core", "reset_reg", "reset_sweep", "reset_pulse":
         case_name = "reset";
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1380,17 +1693,20 @@ module gemv_tile_tb;
     case (test_name)
       "workload": test_workload();
       "multiblock": test_multiblock();
-      "absmax", "special": test_two_passes();
+      "absmax", "special", "arith": test_two_passes();
       "pairing": test_pairing();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_sweep": test_reset_sweep();
+      "reset_pulse": test_reset_pulse();
       "regport": test_regport();
       default: ;
     endcase
     wait_cycles(16);
     if (register_queue.size() != 0 || requester_state != IDLE)
       fail("register accesses left over at the end");
+    $display("%s: reg_ack seen %0d to %0d reg_clk edges after reg_req rose, %0d RESULT_COUNT reads checked exactly",
+             test_name, ack_edges_least, ack_edges_most, exact_reads);
     finish_run();
   end
 
