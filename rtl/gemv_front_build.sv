@@ -206,17 +206,17 @@ module gemv_front_build (
   // sides are picked with constant indices first, which Icarus needs for the outer dimension
   logic [3:0][14:0] level_absmax;
   logic [3:0]       level_special;
-  logic [3:0][14:0] port_absmax;
-  logic [3:0]       port_special;
-  logic [3:0][14:0] read_absmax;
-  logic [3:0]       read_special;
+  logic [1:0][14:0] port_absmax;
+  logic [1:0]       port_special;
+  logic [1:0][14:0] read_absmax;
+  logic [1:0]       read_special;
 
   assign level_absmax = level_side ? absmax[1] : absmax[0];
   assign level_special = level_side ? special[1] : special[0];
-  assign port_absmax = port_side ? absmax[1] : absmax[0];
-  assign port_special = port_side ? special[1] : special[0];
-  assign read_absmax = read_group_side ? absmax[1] : absmax[0];
-  assign read_special = read_group_side ? special[1] : special[0];
+  assign port_absmax = port_side ? absmax[1][3:2] : absmax[0][3:2];
+  assign port_special = port_side ? special[1][3:2] : special[0][3:2];
+  assign read_absmax = read_group_side ? absmax[1][1:0] : absmax[0][1:0];
+  assign read_special = read_group_side ? special[1][1:0] : special[0][1:0];
 
   always_ff @(posedge build_clk) begin
     dequantize_absmax <= level_absmax[level_group[1:0]];
@@ -260,8 +260,8 @@ module gemv_front_build (
 
   for (genvar j = 0; j < 2; j++) begin : g_factor
     gemv_front_factor u_factor (
-      .absmax            (lookup_late ? port_absmax[j+2] : read_absmax[j]),
-      .special           (lookup_late ? port_special[j+2] : read_special[j]),
+      .absmax            (lookup_late ? port_absmax[j] : read_absmax[j]),
+      .special           (lookup_late ? port_special[j] : read_special[j]),
       .quantize_fraction (next_fraction[j]),
       .quantize_shift    (next_shift[j]),
       .quantize_zero     (next_zero[j])

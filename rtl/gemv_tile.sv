@@ -54,6 +54,7 @@ module gemv_tile #(
   logic                  core_rst_n;
   logic [SLICES:0]       partition_rst_n;
   logic                  register_rst_n;
+  logic                  register_settled;
 
   gemv_tile_reset #(
     .PARTITIONS (SLICES + 1)
@@ -65,7 +66,8 @@ module gemv_tile #(
     .scan_mode       (scan_mode),
     .core_rst_n      (core_rst_n),
     .partition_rst_n (partition_rst_n),
-    .register_rst_n  (register_rst_n)
+    .register_rst_n  (register_rst_n),
+    .register_settled (register_settled)
   );
 
   // scan chains are stitched after placement: two per partition, then the tile's own clk and reg_clk chains
@@ -461,6 +463,7 @@ module gemv_tile #(
   gemv_tile_register_port u_register_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
+    .reg_settled    (register_settled),
     .reg_req        (reg_req),
     .reg_ack        (reg_ack),
     .reg_write      (reg_write),

@@ -1,6 +1,7 @@
 module gemv_tile_register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_settled,
   input  logic        reg_req,
   output logic        reg_ack,
   input  logic        reg_write,
@@ -35,7 +36,7 @@ module gemv_tile_register_port (
       req_q <= 1'b0;
     end
     else begin
-      req_q <= reg_req;
+      req_q <= reg_req && reg_settled;
     end
   end
 

@@ -8,7 +8,8 @@ module gemv_tile_reset #(
   input  logic                  scan_mode,
   output logic                  core_rst_n,
   output logic [PARTITIONS-1:0] partition_rst_n,
-  output logic                  register_rst_n
+  output logic                  register_rst_n,
+  output logic                  register_settled
 );
 
   logic                  core_sync_n;
@@ -51,5 +52,20 @@ module gemv_tile_reset #(
   assign core_rst_n = core_q || scan_mode;
   assign partition_rst_n = partition_q | {PARTITIONS{scan_mode}};
   assign register_rst_n = register_q || scan_mode;
+
+  // requests wait while reg_rst_n passes the synchronizer and for three cycles after the reset,
+  // so that an access begun just before it is acknowledged and cleared before a new one starts
+  logic [2:0] settle;
+
+  always_ff @(posedge reg_clk) begin
+    if (!register_rst_n) begin
+      settle <= '0;
+    end
+    else begin
+      settle <= {settle[1:0], 1'b1};
+    end
+  end
+
+  assign register_settled = (register_sync_n && register_q && settle[2]) || scan_mode;
 
 endmodule
