@@ -275,8 +275,11 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 a read ``reg_rdata`` is valid while ``reg_ack`` is high. The requester then lowers
 ``reg_req``, and the tile lowers ``reg_ack``. A new request may start once
 ``reg_ack`` is low. The request and the acknowledge cross between ``reg_clk``
-and ``clk`` through two-flop synchronizers, so an access takes about four
-``reg_clk`` cycles plus four ``clk`` cycles.
+and ``clk`` through two-flop synchronizers. ``reg_ack`` rises at the earliest on
+the third rising edge of ``reg_clk`` after the edge that samples ``reg_req``
+high, and the ``clk`` side makes the access on the third rising edge of ``clk``
+after the ``reg_clk`` edge that samples the request.
+
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +334,9 @@ and ``clk`` through two-flop synchronizers, so an access takes about four
 
 Counters are 32 bits wide and wrap. A write to a counter clears it whatever the
 data. When a clear and an increment fall in the same cycle, the clear wins and
-the increment is lost.
+the increment is lost. ``RESULT_COUNT`` counts a result on the second ``clk``
+edge after its transfer, so a read made on edge *c* returns the transfers up to
+edge *c* - 2. The other counters follow their events within 16 cycles.
 
 Resets
 ------
@@ -369,6 +374,19 @@ transfer.
 
 A request or a stream beat presented in the first cycle after a reset ends is
 handled like any other.
+
+Each reset acts three cycles after it is sampled, because it passes a two-flop
+synchronizer and a distribution register. If edge E is the first rising edge of
+``clk`` that samples ``rst_n`` low, the tile is in reset from edge E + 3, and
+``w_ready``, ``act_ready``, ``res_valid`` and ``fwd_valid`` are low after that
+edge. Transfers on edges E to E + 3 still take place and are lost. If edge R is
+the first that samples ``rst_n`` high, the tile leaves reset after edge R + 2,
+and ``w_ready`` and ``act_ready`` are high after edge R + 3. A pulse sampled low
+on *n* edges resets the tile on *n* edges. ``reg_rst_n`` acts in the same way on
+``reg_clk``, with ``reg_ack`` low from edge E + 3. The register port also ignores
+``reg_req`` while ``reg_rst_n`` passes its synchronizer and for three
+``reg_clk`` cycles after the reset, so that an access begun just before the
+reset is cleared before a new one is taken.
 
 Scan
 ----
