@@ -907,6 +907,52 @@ module gemv_tile_tb;
                    reg_ack && $past(reg_ack) && !reg_write |-> $stable(reg_rdata))
     else fail("reg_rdata changed while reg_ack was high");
 
+  // one acknowledge per request
+  // These checks also hold in the cycles around a reg_rst_n pulse, which the assertions above leave out. Every level
+  // is the one sampled on a reg_clk edge, so reg_ack may fall only on an edge after the one that samples reg_req low.
+  // A request that reg_rst_n cuts may be made again, so its acknowledges are not counted.
+  bit request_open = 1'b0;
+  bit request_cut = 1'b0;
+  int request_acks = 0;
+  int requests_counted = 0;
+  logic req_before = 1'b0;
+  logic ack_before = 1'b0;
+
+  always @(negedge reg_rst_n)
+    if (request_open)
+      request_cut = 1'b1;
+
+  always @(posedge reg_clk) begin
+    if (!request_open && reg_req) begin
+      request_open = 1'b1;
+      request_cut = 1'b0;
+      request_acks = 0;
+    end
+
+    if (reg_ack && !ack_before) begin
+      if (request_open) begin
+        request_acks++;
+        if (!request_cut && !reg_rst_n)
+          fail("reg_ack rose under reg_rst_n for a request raised during the reset");
+      end
+      else if (!request_cut) begin
+        fail("reg_ack rose again after its request had ended");
+      end
+    end
+    if (!reg_ack && ack_before && req_before && !request_cut)
+      fail($sformatf("reg_ack fell while reg_req was high, after %0d rises", request_acks));
+
+    if (request_open && !reg_req && !reg_ack) begin
+      if (!request_cut && request_acks != 1)
+        fail($sformatf("%0d acknowledges for one request", request_acks));
+      if (!request_cut)
+        requests_counted++;
+      request_open = 1'b0;
+    end
+    req_before = reg_req;
+    ack_before = reg_ack;
+  end
+
   task automatic register_push(bit write, logic [3:0] address, logic [31:0] data, bit check, output int number);
     register_access_t access;
     access.number = register_issued;
@@ -1283,6 +1329,69 @@ module gemv_tile_tb;
     register_read(SCRATCH, prior);
   endtask
 
+  // reg_rst_n low for width reg_clk edges and one SCRATCH access raised on edge raise_edge, both counted from the
+  // first edge that samples reg_rst_n low, so raise_edge = width is the first edge that samples it high again
+  task automatic register_pulse_request(int width, int raise_edge, bit write);
+    logic [31:0] prior;
+    logic [31:0] data;
+    logic [31:0] value;
+    int number;
+    int slot;
+    int planned_edge;
+    int errors_before;
+    realtime reset_end;
+
+    while (plan_total < weight_entry + 3)
+      add_next_entry();
+    prior = 32'h9000_0000 | (width << 8) | (raise_edge << 4) | write;
+    data = 32'hC000_0000 | (width << 8) | (raise_edge << 4) | write;
+    register_write(SCRATCH, prior);
+    if (stream_done())
+      fail("streams idle before a reg_rst_n pulse");
+    errors_before = errors;
+
+    @(posedge reg_clk);
+    #0.7;
+    reg_rst_n = 1'b0;
+    for (int i = 0; i <= width || i <= raise_edge; i++) begin
+      if (i == width) begin
+        reg_rst_n = 1'b1;
+        reset_end = $realtime;
+      end
+      if (i == raise_edge) begin
+        if (requester_state != IDLE || register_queue.size() != 0)
+          fail("requester busy at a planned request");
+        register_push(write, SCRATCH, data, 1'b0, number);
+        planned_edge = register_edge + 1;
+      end
+      @(posedge reg_clk);
+      #0.7;
+    end
+    register_wait(number);
+
+    slot = number % 256;
+    if (register_raise_edge[slot] != planned_edge)
+      fail($sformatf("request for edge %0d of a %0d-edge reg_rst_n pulse raised on another edge", raise_edge, width));
+    if (register_ack_time[slot] < reset_end)
+      fail($sformatf("request raised on edge %0d of a %0d-edge reg_rst_n pulse acknowledged under the reset", raise_edge, width));
+    if (write) begin
+      register_read(SCRATCH, value, 1'b0);
+      if (value !== data)
+        fail($sformatf("write raised on edge %0d of a %0d-edge reg_rst_n pulse: SCRATCH reads %h, expected %h",
+                       raise_edge, width, value, data));
+      scratch_value = data;
+    end
+    else if (register_result[slot] !== prior) begin
+      fail($sformatf("read raised on edge %0d of a %0d-edge reg_rst_n pulse returned %h, expected %h",
+                     raise_edge, width, register_result[slot], prior));
+    end
+    repeat (8) @(posedge reg_clk);
+    if (errors > errors_before && write)
+      $display("reset_reg: errors above came with a write raised on edge %0d of a %0d-edge reg_rst_n pulse", raise_edge, width);
+    if (errors > errors_before && !write)
+      $display("reset_reg: errors above came with a read raised on edge %0d of a %0d-edge reg_rst_n pulse", raise_edge, width);
+  endtask
+
   task automatic test_reset_reg();
     logic [31:0] value;
     int number;
@@ -1322,24 +1431,18 @@ module gemv_tile_tb;
     register_read(SCRATCH, value);
     $display("reset_reg: SCRATCH after a dropped write reads %h", value);
 
-    // One-edge reg_rst_n pulses, each followed by a request raised on a later edge. A request raised on the first
-    // edge that samples reg_rst_n high is set in req_q before the reset acts and is then acknowledged twice, so the
-    // requests start on the second edge.
-    for (int delay = 1; delay < 6; delay++) begin
-      @(posedge reg_clk);
-      #0.7;
-      reg_rst_n = 1'b0;
-      @(posedge reg_clk);
-      #0.7;
-      reg_rst_n = 1'b1;
-      repeat (delay) @(posedge reg_clk);
-      #0.1;
-      register_push(1'b1, SCRATCH, 32'h8800_0000 | delay, 1'b1, number);
-      register_push(1'b0, SCRATCH, '0, 1'b1, number);
-      register_wait(number);
-      if (register_result[number % 256] !== (32'h8800_0000 | delay))
-        fail($sformatf("write raised %0d edges after a reg_rst_n pulse: SCRATCH reads %h", delay, register_result[number % 256]));
-    end
+    // requests on the first edge out of reg_rst_n pulses of one to four edges, and on later edges
+    for (int width = 1; width <= 4; width++)
+      for (int write = 1; write >= 0; write--)
+        for (int late = 0; late < (width == 1 ? 6 : 2); late++)
+          register_pulse_request(width, width + late, write[0]);
+
+    // requests raised under reg_rst_n
+    for (int width = 1; width <= 4; width++)
+      for (int write = 1; write >= 0; write--)
+        register_pulse_request(width, width - 1, write[0]);
+    register_pulse_request(8, 0, 1'b1);
+    register_pulse_request(8, 0, 1'b0);
 
     register_sweep_reads();
     wait_done(60000);
@@ -1707,6 +1810,7 @@ module gemv_tile_tb;
       fail("register accesses left over at the end");
     $display("%s: reg_ack seen %0d to %0d reg_clk edges after reg_req rose, %0d RESULT_COUNT reads checked exactly",
              test_name, ack_edges_least, ack_edges_most, exact_reads);
+    $display("%s: %0d requests had their acknowledges counted", test_name, requests_counted);
     finish_run();
   end
 
