@@ -1,0 +1,38 @@
+set partitions {}
+
+# outline
+# Placed cells, taps and SRAMs are expected at 5,910 um2 (synthesis with the
+# scan swap and 2% of repair), so 46% needs 12,850 um2 of core. The height sets
+# the tile, whose width is 1.6 times 2 H + 48 um (strips and channel) and must
+# hold both slices, the front end, three 12 um strips or channels and an east
+# strip of the 6% reserve and about 8 um. With the front end's 18,720 um2 of
+# core that closes at H = 104.76 um, which is also an odd multiple of 24 nm, so
+# that the mirrored copies' pins fall on the tile's tracks.
+set die_width 127.5
+set die_height 104.76
+set core_margin 1.08
+set utilization_target 46
+
+# routing and supplies
+set signal_layers M2-M6
+set clock_layers M4-M6
+set supply_pin_layer M6
+
+# macros
+# The table SRAMs stand in two columns against the east edge, pins to the west.
+# The 256x64 halves take the inner column so that their 139 pins face the
+# lookup logic directly; the 256x34 halves reach it through the 10 um channel.
+set macro_halo 2.0
+set east_margin 3.0
+set column_gap 10.0
+set macro_bottom [expr {round(($die_height - 84.0) / 2 / 0.48) * 0.48}]
+set outer_x [expr {$die_width - $east_margin - 8.93}]
+set inner_x [expr {$outer_x - $column_gap - 16.72}]
+set macro_slots [list \
+  fakeram_256x64  [list [list $inner_x $macro_bottom R0] [list $inner_x [expr {$macro_bottom + 42}] R0]] \
+  fakeram7_256x34 [list [list $outer_x $macro_bottom R0] [list $outer_x [expr {$macro_bottom + 42}] R0]]]
+
+# placement
+set place_density 0.62
+set place_routability 1
+set place_repair_timing 1

@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+place_01,gemv_slice,place,-26.4,-26.4,17.1,0,,6840,37433,first netlists; 136 x 114 um; 45.73% util; flow SDC -172.8 ps on scan_en
+place_01,gemv_front,place,-231.9,-58954.7,49.4,0,,12200,64274,first netlists; 92 x 240 um; 57.18% util; lane product path
+place_02,gemv_slice,place,-26.4,-26.4,17.1,0,,6854,37464,setup repair after placement; 45.79% util; flow SDC -63.3 ps on scan_en
+place_02,gemv_front,place,-139.1,-43618.1,49.3,0,,12239,64616,setup repair; 99 x 240 um; 53.14% util; lane product path
+place_03,gemv_slice,place,1.8,0.0,17.3,0,,6765,37329,second netlists; 45.23% util; flow SDC -60.4 ps on scan_en
+place_03,gemv_front,place,-73.8,-1567.8,49.3,0,,9728,39832,second netlists; 42.29% util; tb_address outputs
+place_04,gemv_slice,place,19.5,0.0,18.6,0,,6765,36808,project scan swap; 138.4 x 110.16 um; 45.99% util; flow SDC -113.6 ps on scan_en
+place_04,gemv_front,place,-68.2,-29820.0,48.8,0,,9929,41948,82 x 232.32 um; 54.08% util; tb_address and tb_ready paths
+place_04,gemv_front,place,-42.2,-3331.6,48.8,0,,9923,41868,83.6 x 232.32 um; 52.97% util; tb_address shared by four buses
+place_05,gemv_front,place,-2.1,-15.1,49.1,0,,9873,41504,case analysis over all of placement; 52.71% util; scan_en left unbuffered (31.7 ns slew)
+place_06,gemv_slice,place,20.7,0.0,18.4,0,,5923,30068,ROWS 12 netlist; 127.5 x 104.76 um; 46.06% util; flow SDC -1660.7 ps on scan_en
+place_06,gemv_front,place,-0.4,-0.8,49.0,0,,9909,41483,87.6 x 221.52 um; 52.91% util; flow SDC -1426.5 ps on scan_en
+place_06,gemv_tile,place,-14.9,-25.5,20.2,0,,77438,34803,412.02 x 257.52 um on the partition abstracts; area includes partitions; routability loop 13 rounds
