@@ -1,0 +1,77 @@
+SIGNOFF ?= signoff
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_STEPS := $(SIGNOFF_DIR)/steps
+
+signoff_levels := $(PARTITIONS) $(TOP)
+signoff_checks := flat-timing ir-sum slvt-share $(addprefix scan-,$(signoff_levels)) reset-x floorplan
+signoff_steps := $(signoff_levels) $(signoff_checks)
+
+# Every step runs even after another has failed. It leaves its verdict
+# (pass, open or FAIL) in a status file, and the summary counts those.
+record_step = @mkdir -p $(SIGNOFF_STEPS); \
+  if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+  echo $$verdict > $(SIGNOFF_STEPS)/$(1).status; \
+  echo "$$verdict  $(1)"
+
+# Only SIGNOFF PASS passes. OPEN means that every miss is pending, which is
+# still no sign-off.
+record_run = @mkdir -p $(SIGNOFF_STEPS); \
+  $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(THREADS) > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
+  case "$$(tail -n 1 $(SIGNOFF_STEPS)/$(1).log)" in \
+    "SIGNOFF PASS"*) verdict=pass ;; \
+    "SIGNOFF OPEN"*) verdict=open ;; \
+    *) verdict=FAIL ;; \
+  esac; \
+  echo $$verdict > $(SIGNOFF_STEPS)/$(1).status; \
+  echo "$$verdict  $(1)  $$(tail -n 1 $(SIGNOFF_STEPS)/$(1).log)"
+
+.PHONY: signoff-build $(addprefix signoff-,$(signoff_steps))
+
+# every level to GDS, with the routed partition views
+signoff-build: gds views
+	@rm -rf $(SIGNOFF_STEPS)
+
+# sign-off runs, the tile after its partitions
+$(addprefix signoff-,$(PARTITIONS)): signoff-%: signoff-build
+	$(call record_run,$*)
+
+signoff-$(TOP): $(addprefix signoff-,$(PARTITIONS))
+	$(call record_run,$(TOP))
+
+# project checks across the levels
+signoff-flat-timing: $(addprefix signoff-,$(signoff_levels))
+	$(call record_step,flat-timing,bash tests/flat_timing.sh)
+
+signoff-ir-sum: $(addprefix signoff-,$(signoff_levels))
+	$(call record_step,ir-sum,$(PYTHON) tests/ir_sum.py)
+
+signoff-slvt-share: signoff-build
+	$(call record_step,slvt-share,tests/slvt_share.py $(foreach level,$(signoff_levels),--db $(level)=$(BUILD)/$(level)/final.odb))
+
+$(addprefix signoff-scan-,$(PARTITIONS)): signoff-scan-%: signoff-build
+	$(call record_step,scan-$*,$(PYTHON) tests/scan/run.py $* --netlist $(BUILD)/$*/final.v)
+
+signoff-scan-$(TOP): signoff-build
+	$(call record_step,scan-$(TOP),$(PYTHON) tests/scan/run.py $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
+	  $(foreach partition,$(PARTITIONS),--partition $(BUILD)/$(partition)/final.v))
+
+signoff-reset-x: signoff-build
+	$(call record_step,reset-x,$(PYTHON) tests/reset_x/run.py)
+
+# Named through a variable, so that make -n does not run it as a sub-make.
+floorplan_check = $(MAKE) --no-print-directory THREADS=$(THREADS) check-floorplan
+
+signoff-floorplan: signoff-build
+	$(call record_step,floorplan,$(floorplan_check))
+
+# summary
+signoff: $(addprefix signoff-,$(signoff_steps))
+	@passed=0; failed=0; \
+	for step in $(signoff_steps); do \
+	  verdict=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null || echo FAIL); \
+	  if [ "$$verdict" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  printf '%-5s %s\n' $$verdict $$step; \
+	done; \
+	echo "logs in $(SIGNOFF_STEPS)"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
