@@ -47,7 +47,8 @@ Repair shortened the scan_en tree but cannot fit it in 294 ps. In the front end
 609 endpoints still failed, 320 of them the quantizer product and sticky
 registers (worst -139.1 ps). The next were the table sums into
 ``tb_data[*]_reg`` (-74.3 ps, 20 cells from ``u_lane.level`` through the
-carry-save tree of ``gemv_front_table``) and the factor selection into
+carry-save sums of the table build) and the factor selection into
 ``u_build.pending_fraction[*][*]_reg`` (-46.9 ps, from
 ``u_build.sequence_index[1]_reg``). These need pipelining in the RTL. The
-place run took about 10 minutes a level with both levels side by side.
+place run took about 10 minutes a level with both levels side by side. The
+layout picture of this run was overwritten by the next one and was not kept.

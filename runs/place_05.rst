@@ -29,4 +29,5 @@ Fix
 The case analysis now covers only timing-driven global placement and
 repair_timing. repair_design runs with scan_en free, so the enable tree is
 buffered for slew, capacitance and fanout as before (run place_06). The slice
-was stopped in this run before it finished and has no figures.
+was stopped in this run before it finished and has no figures. The layout
+picture of this run was overwritten by the next one and was not kept.

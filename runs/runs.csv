@@ -12,3 +12,6 @@ place_05,gemv_front,place,-2.1,-15.1,49.1,0,,9873,41504,case analysis over all o
 place_06,gemv_slice,place,20.7,0.0,18.4,0,,5923,30068,ROWS 12 netlist; 127.5 x 104.76 um; 46.06% util; flow SDC -1660.7 ps on scan_en
 place_06,gemv_front,place,-0.4,-0.8,49.0,0,,9909,41483,87.6 x 221.52 um; 52.91% util; flow SDC -1426.5 ps on scan_en
 place_06,gemv_tile,place,-14.9,-25.5,20.2,0,,77438,34803,412.02 x 257.52 um on the partition abstracts; area includes partitions; routability loop 13 rounds
+place_07,gemv_slice,place,20.7,0.0,18.4,0,,5923,30068,same as place_06; 46.06% util
+place_07,gemv_front,place,-0.4,-0.4,45.0,0,,9860,40409,resynthesized front end; 52.64% util
+place_07,gemv_tile,place,-14.1,-31.2,20.3,0,,77421,34647,no routability loop; place stage 720 s against 928

@@ -9,8 +9,8 @@ set slice_height [$slice eval {set die_height}]
 interp delete $slice
 set channel_width 12.0
 
-# Placed cells, taps and SRAMs take 9,920 um2, so 53% needs 18,720 um2 of core,
-# 85.3 um wide between the strips.
+# Placed cells, taps and SRAMs take about 9,900 um2, so 53% needs 18,700 um2
+# of core, 85.3 um wide between the strips.
 set die_width 87.6
 set die_height [expr {2 * $slice_height + $channel_width}]
 set core_margin 1.08
@@ -25,6 +25,8 @@ set supply_pin_layer M6
 # The activation SRAMs stand in the four corners, pins toward the central
 # column of logic. The north pair holds lanes 0 to 7 (slices 0 and 1), the
 # south pair lanes 8 to 15, with side 0 in the west and side 1 in the east.
+# The 9 um between the SRAMs and the edges holds rows for the table bus
+# registers beside their pins and always a pair of M5 straps.
 set macro_halo 2.0
 set edge_margin 9.0
 set macro_end_margin 6.48

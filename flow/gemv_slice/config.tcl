@@ -22,6 +22,9 @@ set supply_pin_layer M6
 # The table SRAMs stand in two columns against the east edge, pins to the west.
 # The 256x64 halves take the inner column so that their 139 pins face the
 # lookup logic directly; the 256x34 halves reach it through the 10 um channel.
+# The channel is wide enough to always hold a VDD and VSS pair of M5 straps
+# (5.4 um pitch), and the 3 um east margin lets the halo reach the core edge:
+# a row cut off beside an SRAM with no strap over it leaves its taps unpowered.
 set macro_halo 2.0
 set east_margin 3.0
 set column_gap 10.0
