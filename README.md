@@ -8,10 +8,10 @@ of signed group sums. The tile is a top level (`gemv_tile`) with two hardened
 partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (`gemv_slice`, four instances), with 20 SRAMs in all.
 
-![placed tile, slice and front end](runs/place_06.png)
+![placed tile, slice and front end](runs/place_07.png)
 
 *Placed tile on the partition abstracts (left), slice (middle) and front end
-(right), run place_06.*
+(right), run place_07.*
 
 The design is **not signed off**. The three levels are synthesized and placed
 at 909 ps; clock trees, routing, GDS and the full `signoff` runs are in
@@ -33,16 +33,16 @@ timing views, which are typical only, are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 909 ps | placed WNS: slice +20.7 ps, front end -0.4 ps, tile -14.9 ps (estimate, before clock tree) | place_06 |
+| Core clock, setup at SS | 909 ps | placed WNS: slice +20.7 ps, front end -0.4 ps, tile -14.1 ps (estimate, ideal clocks) | place_07 |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload` |
 | Bench on RTL | every run passes | 11 of 11 | `signoff --only lock,design,bench` |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% lines (980), 100% branches (579) | `signoff --only coverage` |
-| Utilization, slice | 46% | 46.06% | place_06 |
-| Utilization, front end | 53% | 52.91% | place_06 |
-| Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | place_06 |
-| Channels between partitions | 12 um at most | 12 um | place_06 |
-| SLVT share per level | 35% at most | 0% at every level | synthesis, place_06 |
+| Utilization, slice | 46% | 46.06% | place_07 |
+| Utilization, front end | 53% | 52.64% | place_07 |
+| Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | place_07 |
+| Channels between partitions | 12 um at most | 12 um | place_07 |
+| SLVT share per level | 35% at most | 0% at every level | synthesis, place_07 |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,168 / 35,675 / 23,609 synthesized | synth_trial |
 | Insertion delay and skew, flat | 595 ps, 100 ps | not yet measured | |
 | Static IR drop per rail | 3% (1.5% per level) | not yet measured | |
