@@ -393,6 +393,8 @@ Scan
 
 In shift mode ``scan_en`` and ``scan_mode`` are both 1, and every port is timed
 against its clock at 10 ns. The tile has 12 chains, each in one clock domain.
-Chains 0 to 7 run through the four slices, two each, chains 8 and 9 through the
-front end, chain 10 holds the top level's own core clock registers and chain 11
-the ``reg_clk`` registers. ``scan_out`` of an unstitched netlist is 0.
+Chains 0 to 7 run through the four slices, two each (chain 2\ *s* + *c* through
+chain *c* of ``u_slice``\ *s*), and chains 8 and 9 through the front end. The
+top level's own core clock registers fill chain 10 and are added to chains 0 to
+9 as far as that balances the lengths. Chain 11 holds the ``reg_clk``
+registers. ``scan_out`` of an unstitched netlist is 0.
