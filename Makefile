@@ -18,3 +18,5 @@ clean:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+include flow/backend.mk
+include flow/signoff.mk
