@@ -15,3 +15,4 @@ place_06,gemv_tile,place,-14.9,-25.5,20.2,0,,77438,34803,412.02 x 257.52 um on t
 place_07,gemv_slice,place,20.7,0.0,18.4,0,,5923,30068,same as place_06; 46.06% util
 place_07,gemv_front,place,-0.4,-0.4,45.0,0,,9860,40409,resynthesized front end; 52.64% util
 place_07,gemv_tile,place,-14.1,-31.2,20.3,0,,77421,34647,no routability loop; place stage 720 s against 928
+route_slice_01,gemv_slice,route,37.3,0.0,-3.0,0,2,,32517,first routed slice; hold FF -3.0 ps on scan_in[0]; two M4 spacing markers between stacked SRAMs
