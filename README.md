@@ -14,8 +14,8 @@ partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (right), run place_07.*
 
 The design is **not signed off**. The three levels are synthesized and placed
-at 909 ps; clock trees, routing, GDS and the full `signoff` runs are in
-progress (see Status).
+at 909 ps, and the slice has been routed once. GDS, the tile's clock tree and
+routing, and the full `signoff` runs are still open (see Status).
 
 ## Rows per slice
 
@@ -44,9 +44,10 @@ timing views, which are typical only, are estimates.
 | Channels between partitions | 12 um at most | 12 um | place_07 |
 | SLVT share per level | 35% at most | 0% at every level | synthesis, place_07 |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,168 / 35,675 / 23,609 synthesized | synth_trial |
-| Insertion delay and skew, flat | 595 ps, 100 ps | not yet measured | |
+| Insertion delay and skew, flat | 595 ps, 100 ps | not yet measured flat; the routed slice's own registers at 241 to 271 ps (SS) | route_slice_01 |
+| Hold at FF, routed slice | 0 ps or more | -3.0 ps on one scan input path | route_slice_01 |
 | Static IR drop per rail | 3% (1.5% per level) | not yet measured | |
-| DRC, LVS, antennas | clean | not yet run | |
+| DRC, LVS, antennas | clean | router: 2 M4 spacing markers between stacked SRAMs in the slice, no antenna violation; the decks not yet run | route_slice_01 |
 
 ## Using it
 
@@ -86,6 +87,11 @@ Closed: specification, model, RTL of every unit, testbench (11 runs, all
 passing), mutants and coverage above their bars, constraints by mode, and every
 level synthesized and placed at 909 ps.
 
-Open: clock trees, routing, GDS, the full `signoff` run of each level, flat
-timing across the hierarchy, static IR drop, scan-chain stitching in the built
-databases, and the narrow revision.
+Open: the fixes found on the routed slice (a gap between stacked SRAMs, a few
+picoseconds of hold margin at FF), routing of the front end and the tile, GDS,
+the full `signoff` run of each level, flat timing across the hierarchy, static
+IR drop, scan shift on the final netlists, RTL freeze, and the narrow revision.
+At the tile, the slices' `tb_factor[31]` inputs are driven by a constant bit of
+the front end (the dequantize factor is never negative), which its timing
+model leaves without an arc, so the tile's early check on the placed views
+reports them unconstrained.
