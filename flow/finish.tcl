@@ -7,9 +7,12 @@ read_sdc $build_dir/6_route.sdc
 
 # filler
 # Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires above them.
-set tag [lindex $flavours 0]
-set fillers [list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
+# spacing to the wires above them. Each threshold flavour needs its own, so
+# that a gap takes the implant of its neighbours.
+set fillers {}
+foreach {tag suffix} $flavours {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect

@@ -16,3 +16,4 @@ place_07,gemv_slice,place,20.7,0.0,18.4,0,,5923,30068,same as place_06; 46.06% u
 place_07,gemv_front,place,-0.4,-0.4,45.0,0,,9860,40409,resynthesized front end; 52.64% util
 place_07,gemv_tile,place,-14.1,-31.2,20.3,0,,77421,34647,no routability loop; place stage 720 s against 928
 route_slice_01,gemv_slice,route,37.3,0.0,-3.0,0,2,,32517,first routed slice; hold FF -3.0 ps on scan_in[0]; two M4 spacing markers between stacked SRAMs
+route_front_01,gemv_front,route,-103.5,-28673.4,7.6,0,0,,41519,first routed front end; tb_ready budget against an early clock gate
