@@ -14,8 +14,8 @@ partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (right), run place_07.*
 
 The design is **not signed off**. The three levels are synthesized and placed
-at 909 ps, and the slice has been routed once. GDS, the tile's clock tree and
-routing, and the full `signoff` runs are still open (see Status).
+at 909 ps, and both partitions have been routed once. GDS, the tile's clock
+tree and routing, and the full `signoff` runs are still open (see Status).
 
 ## Rows per slice
 
@@ -45,9 +45,10 @@ timing views, which are typical only, are estimates.
 | SLVT share per level | 35% at most | 0% at every level | synthesis, place_07 |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,168 / 35,675 / 23,609 synthesized | synth_trial |
 | Insertion delay and skew, flat | 595 ps, 100 ps | not yet measured flat; the routed slice's own registers at 241 to 271 ps (SS) | route_slice_01 |
-| Hold at FF, routed slice | 0 ps or more | -3.0 ps on one scan input path | route_slice_01 |
+| Routed partitions, setup at SS | 0 ps or more | slice +37.3 ps, front end -103.5 ps (on `tb_ready`) | route_slice_01, route_front_01 |
+| Routed partitions, hold at FF | 0 ps or more | slice -3.0 ps (one scan input path), front end +7.6 ps | route_slice_01, route_front_01 |
 | Static IR drop per rail | 3% (1.5% per level) | not yet measured | |
-| DRC, LVS, antennas | clean | router: 2 M4 spacing markers between stacked SRAMs in the slice, no antenna violation; the decks not yet run | route_slice_01 |
+| DRC, LVS, antennas | clean | router: slice 2 M4 spacing markers between stacked SRAMs, front end 0; the decks not yet run | route_slice_01, route_front_01 |
 
 ## Using it
 
@@ -87,8 +88,9 @@ Closed: specification, model, RTL of every unit, testbench (11 runs, all
 passing), mutants and coverage above their bars, constraints by mode, and every
 level synthesized and placed at 909 ps.
 
-Open: the fixes found on the routed slice (a gap between stacked SRAMs, a few
-picoseconds of hold margin at FF), routing of the front end and the tile, GDS,
+Open: the fixes found on the routed partitions (a gap between stacked SRAMs and
+a few picoseconds of hold margin in the slice, a tighter `tb_ready` budget in
+the front end), routing of the tile, GDS,
 the full `signoff` run of each level, flat timing across the hierarchy, static
 IR drop, scan shift on the final netlists, RTL freeze, and the narrow revision.
 At the tile, the slices' `tb_factor[31]` inputs are driven by a constant bit of
