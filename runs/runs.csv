@@ -17,3 +17,6 @@ place_07,gemv_front,place,-0.4,-0.4,45.0,0,,9860,40409,resynthesized front end; 
 place_07,gemv_tile,place,-14.1,-31.2,20.3,0,,77421,34647,no routability loop; place stage 720 s against 928
 route_slice_01,gemv_slice,route,37.3,0.0,-3.0,0,2,,32517,first routed slice; hold FF -3.0 ps on scan_in[0]; two M4 spacing markers between stacked SRAMs
 route_front_01,gemv_front,route,-103.5,-28673.4,7.6,0,0,,41519,first routed front end; tb_ready budget against an early clock gate
+cts_01,gemv_slice,cts,10.8,0.0,8.9,,,4005,32471,own buffer for each SRAM clock pin and for each scan port; 1076 hold buffers; register latency 273.0 to 304.7 ps at SS
+route_slice_02,gemv_slice,route,31.3,0.0,-3.0,0,2,4057,33177,global route hold margin 15 ps; signoff hold -2.1 ps at FF on scan_in[0]; rtl and gatesim fail on the netlist
+cts_tile_01,gemv_tile,cts,-347.2,-93740.6,-118.7,,,,34652,on routed partition views; top flops 372 to 750 ps and partition pins 349 to 375 ps at SS; stopped in hold repair
