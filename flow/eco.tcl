@@ -1,4 +1,8 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
+set eco_steps $::env(FLOW_DIR)/$::env(LEVEL)/eco_steps.tcl
+if {[file exists $eco_steps]} {
+  source $eco_steps
+}
 set start_db $::env(BUILD_DIR)/$::env(LEVEL)/6_route.odb
 set route_sdc $::env(BUILD_DIR)/$::env(LEVEL)/6_route.sdc
 set route_spef $::env(BUILD_DIR)/$::env(LEVEL)/6_route.spef
@@ -85,6 +89,13 @@ proc net_pins {net} {
 set before [report_timing_figures 6_eco_before]
 set cells_before [count_cells]
 
+# the level's own steps
+# A level may define eco_before in flow/<level>/eco_steps.tcl, to edit the
+# routed layout ahead of the repairs. It runs at the global level.
+if {[info procs eco_before] ne ""} {
+  eco_before
+}
+
 # Hold slack under 1 ps is repaired too, so that sign-off, which extracts the
 # layout afresh, keeps some room. A wider floor sent the front end's ECO into a
 # congested incremental global route for paths already met.
@@ -93,7 +104,10 @@ set hold_short [expr {min([dict get $before hold_SS_ps], [dict get $before hold_
 set setup_short [expr {[dict get $before wns_SS_ps] < 0.0}]
 
 # A level whose misses are beyond an ECO sets eco_repair to 0 and keeps its
-# routed layout as it is.
+# routed layout as it is. A level may bound the repairs in eco_limits.
+if {![info exists eco_limits]} {
+  set eco_limits {}
+}
 if {[info exists eco_repair] && !$eco_repair} {
   utl::info FLW 73 [format "eco: repair is off for this level, hold FF %.1f ps, setup SS %.1f ps left" \
     [dict get $before hold_FF_ps] [dict get $before wns_SS_ps]]
@@ -126,12 +140,12 @@ if {$hold_short || $setup_short} {
   global_route -start_incremental
   if {$setup_short} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose {*}$eco_limits
     unset_case_analysis [get_ports {scan_en scan_mode}]
   }
   # The margin is below the route stage's, since every net but the new ones
   # is timed on extracted parasitics here.
-  repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose {*}$eco_limits
   detailed_placement
   check_placement -verbose
   foreach inst $locked {

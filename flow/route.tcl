@@ -1,4 +1,8 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
+set route_steps $::env(FLOW_DIR)/$::env(LEVEL)/route_steps.tcl
+if {[file exists $route_steps]} {
+  source $route_steps
+}
 set start_db $::env(BUILD_DIR)/$::env(LEVEL)/5_cts.odb
 
 # slow and fast corners
@@ -101,7 +105,12 @@ regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow
 estimate_parasitics -global_routing
 
 # electrical and timing repair on global routes
-if {$overflow == 0} {
+# A level may leave these repairs out (route_grt_repair 0) and repair on
+# extracted parasitics in the ECO stage instead.
+if {![info exists route_grt_repair]} {
+  set route_grt_repair 1
+}
+if {$overflow == 0 && $route_grt_repair} {
   repair_design
   global_route -start_incremental
   detailed_placement
@@ -126,6 +135,13 @@ if {$overflow == 0} {
   estimate_parasitics -global_routing
 }
 
+# the level's own steps on global routes
+# A level may define route_after_global in flow/<level>/route_steps.tcl. It
+# runs at the global level, and detailed_route_before ahead of the router.
+if {[info procs route_after_global] ne ""} {
+  route_after_global
+}
+
 # antennas on global routes
 repair_antennas -iterations 5
 check_placement -verbose
@@ -135,10 +151,17 @@ dict set global_figures overflow $overflow
 
 # Detailed routing starts only on a clean global route with timing nearly met,
 # since the router does not mend either. The global route is kept for diagnosis.
-# ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR lower the bars for a trial route of a
-# level whose misses are known, and are left out of the stage digest.
-set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -25.0}]
-set hold_floor [expr {[info exists ::env(ROUTE_HOLD_FLOOR)] ? $::env(ROUTE_HOLD_FLOOR) : -5.0}]
+# A level may set its own bars in route_setup_floor and route_hold_floor, with
+# its reason. ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR lower them for a trial
+# route of a level whose misses are known, and are left out of the stage digest.
+if {![info exists route_setup_floor]} {
+  set route_setup_floor -25.0
+}
+if {![info exists route_hold_floor]} {
+  set route_hold_floor -5.0
+}
+set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : $route_setup_floor}]
+set hold_floor [expr {[info exists ::env(ROUTE_HOLD_FLOOR)] ? $::env(ROUTE_HOLD_FLOOR) : $route_hold_floor}]
 write_db $build_dir/6_grt.odb
 if {$overflow != 0 || [dict get $global_figures wns_SS_ps] < $floor || [dict get $global_figures hold_FF_ps] < $hold_floor} {
   save_picture 6_grt
@@ -147,6 +170,9 @@ if {$overflow != 0 || [dict get $global_figures wns_SS_ps] < $floor || [dict get
 }
 
 # detailed route
+if {[info procs detailed_route_before] ne ""} {
+  detailed_route_before
+}
 set route_arguments [list -output_drc $reports/6_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 if {[repair_antennas -iterations 5]} {

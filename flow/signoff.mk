@@ -25,18 +25,23 @@ record_run = @mkdir -p $(SIGNOFF_STEPS); \
   echo $$verdict > $(SIGNOFF_STEPS)/$(1).status; \
   echo "$$verdict  $(1)  $$(tail -n 1 $(SIGNOFF_STEPS)/$(1).log)"
 
-.PHONY: signoff-build $(addprefix signoff-,$(signoff_steps))
+.PHONY: signoff-start signoff-build $(addprefix signoff-,$(signoff_steps))
 
-# every level to GDS, with the routed partition views
-signoff-build: gds views
+# The step folder is emptied once, ahead of every step.
+signoff-start:
 	@rm -rf $(SIGNOFF_STEPS)
 
-# sign-off runs, the tile after its partitions
-$(addprefix signoff-,$(PARTITIONS)): signoff-%: signoff-build
-	$(call record_run,$*)
+# every level to GDS, with the routed partition views
+signoff-build: gds views | signoff-start
 
-signoff-$(TOP): $(addprefix signoff-,$(PARTITIONS))
-	$(call record_run,$(TOP))
+# sign-off runs
+# A partition's run starts once its own layout and views stand, beside the
+# tile's layout. The tile's run comes after its partitions' runs.
+partition_outputs = $(addprefix $(BUILD)/$(1)/final.,odb v sdc spef gds) \
+  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib
+$(foreach partition,$(PARTITIONS),$(eval signoff-$(partition): $(call partition_outputs,$(partition)) | signoff-start))
+$(addprefix signoff-,$(PARTITIONS)):
+	$(call record_run,$(@:signoff-%=%))
 
 # project checks across the levels
 signoff-flat-timing: $(addprefix signoff-,$(signoff_levels))
@@ -48,7 +53,7 @@ signoff-ir-sum: $(addprefix signoff-,$(signoff_levels))
 signoff-slvt-share: signoff-build
 	$(call record_step,slvt-share,tests/slvt_share.py $(foreach level,$(signoff_levels),--db $(level)=$(BUILD)/$(level)/final.odb))
 
-$(addprefix signoff-scan-,$(PARTITIONS)): signoff-scan-%: signoff-build
+$(addprefix signoff-scan-,$(PARTITIONS)): signoff-scan-%: $(BUILD)/%/final.v | signoff-start
 	$(call record_step,scan-$*,$(PYTHON) tests/scan/run.py $* --netlist $(BUILD)/$*/final.v)
 
 signoff-scan-$(TOP): signoff-build
