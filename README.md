@@ -97,6 +97,10 @@ synthesized and placed at 909 ps, and both partitions routed to GDS with their
 views and signed off (records route_front_02 and route_slice_04, figures in
 `runs/signoff.csv`).
 
+The RTL is frozen at the tag `rtl-freeze`. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The tile's
+tree is mended in the flow, not in its gating RTL.
+
 Open, with the runs that show them:
 
 - The routed slice is 2.3 points over its 46% utilization (48.28%), which the
@@ -115,7 +119,5 @@ Open, with the runs that show them:
 - Scan shift on final netlists has run on both partitions, not on the tile.
 - `make signoff` from a clean checkout has not been run: the partitions take
   about 80 minutes each to route and the tile's route does not complete yet.
-- RTL freeze is not declared, since the tile's tree calls for RTL changes in
-  its gating (a clock gate for each region of the weight and activation banks).
 - Mutant survivors have no better tests yet (4 of 30 and 6 of 20 in the slice's
   run), and the narrow revision has not been started.
