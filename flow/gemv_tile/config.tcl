@@ -87,11 +87,9 @@ set repair_limits {-max_iterations 400}
 set eco_repair 0
 
 # route
-# On global-route parasitics the tile's clock nets read up to 500 ps in one
-# buffer of a 47 x 45 um net, and hold repair on them ran 450 iterations
-# without moving the worst path. The tile leaves the repairs on global routes
-# out, and is routed with its tree's known misses, so that it reaches
-# extraction, GDS and sign-off; every miss is read there.
+# The tile takes its own repairs on global routes (route_steps.tcl), without
+# hold repair, and is routed with its tree's known misses, so that it reaches
+# extraction, GDS and sign-off. Every miss is read there.
 set route_grt_repair 0
 set route_setup_floor -1000.0
 set route_hold_floor -1000.0
