@@ -24,3 +24,5 @@ route_slice_03,gemv_slice,route,6.0,0.0,-3.0,0,0,4052,33171,SRAM gap 0.96 um; si
 route_front_02,gemv_front,route,6.8,0.0,3.0,0,0,4299,40713,tb_ready 180 ps outside; own tb_valid registers; SIGNOFF PASS (build/signoff/gemv_front_full2)
 cts_tile_02,gemv_tile,cts,-73.4,-474.6,-117.4,,,,44025,partition trunk and gated-branch delays; top registers 363 to 665 ps and partition registers about 535 to 600 ps at SS; route attempt stopped in hold repair at -599 ps on global-route parasitics
 route_slice_04,gemv_slice,route,6.4,0.0,6.3,0,0,,33184,four buffers on each scan input and 12 ps route setup margin; SIGNOFF PASS (build/signoff/gemv_slice_full3); routed utilization 48.28%
+route_tile_01,gemv_tile,global route,-1486.5,,-811.8,0,,,44025,no repairs on global routes; clock and data nets detour round the partitions through the channels; latency 472 to 1589 ps at SS; stopped at the stage's bars
+cts_tile_03,gemv_tile,cts,-67.3,,-189.6,,,,,trial: clock gates copied by region (95 copies of 42 gates); top registers' mean 728.8 ps against 595.5; stopped in hold repair; not kept
