@@ -82,7 +82,8 @@
       "+test=reset_sweep",
       "+test=regport",
       "+test=arith",
-      "+test=reset_pulse"
+      "+test=reset_pulse",
+      "+test=vector_holds"
     ]
   },
   "spec": "doc/plan.rst",

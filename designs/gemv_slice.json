@@ -69,7 +69,10 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_sweep",
-      "+test=regport"
+      "+test=regport",
+      "+test=arith",
+      "+test=reset_pulse",
+      "+test=vector_holds"
     ],
     "instance": "dut.u_slice0"
   },

@@ -157,6 +157,29 @@ def absmax_case():
             else:
                 slices.append(random_slice(rng, item))
         vectors.append(make_vector(rng, tag, slices, scales=balanced_scales(rng, ROWS, slices)))
+
+    # ties to even in the last group of a build, with an odd quantize factor in the build after it
+    slices = []
+    for _ in range(SLICES):
+        part = half_step_slice(rng, FULL_SCALE)
+        part[0] = FULL_SCALE
+        part[-4:] = [to_bf16(value) for value in (0.5, 2.5, -4.5, 6.5)]
+        slices.append(part)
+    vectors.append(make_vector(rng, len(vectors), slices, scales=balanced_scales(rng, ROWS, slices)))
+
+    # Exponent fields 118 and 120 differ in bits 4:3 one way and in bits 2:1 the other. The larger one comes in
+    # after the smaller on the low pair, then on the high pair with a neighbour that differs only in the two low
+    # mantissa bits, then in the same beat as the smaller.
+    smaller = 118 << 7 | 0x55
+    larger = 120 << 7 | 0x03
+    for placements in ({40: smaller, 800: larger}, {40: smaller, 802: larger, 803: larger & ~3}, {800: smaller, 802: larger}):
+        slices = []
+        for _ in range(SLICES):
+            part = random_slice(rng, 116 << 7 | 0x7F)
+            for index, code in placements.items():
+                part[index] = code | random_sign(rng)
+            slices.append(part)
+        vectors.append(make_vector(rng, len(vectors), slices, scales=balanced_scales(rng, ROWS, slices)))
     return vectors
 
 
@@ -240,8 +263,13 @@ SUM_LOW = -968 * 127
 ZERO_BLOCK = (0, 0x3F80)
 
 
-def ladder_slice():
-    return [to_bf16(float(1 << (k % 128))) if k % 128 < LADDER else FULL_SCALE for k in range(SLICE_LENGTH)]
+def ladder_slice(absmax=FULL_SCALE):
+    # the rungs are 2^k / 127 of the absmax, and they quantize to 2^k for any absmax
+    step = bf16_value(absmax) / 127
+    codes = [to_bf16(step * (1 << (k % 128))) if k % 128 < LADDER else absmax for k in range(SLICE_LENGTH)]
+    factor = model.slice_factors(absmax, False)[0]
+    assert [model.quantize(code, factor) for code in codes[:LADDER + 1]] == [1 << k for k in range(LADDER)] + [127]
+    return codes
 
 
 def block_weights(rng, total):
@@ -406,12 +434,49 @@ def shift_coverage(rows):
     return reached
 
 
-def block_vector(rng, tag, rows):
-    slices = [ladder_slice() for _ in range(SLICES)]
+def block_vector(rng, tag, rows, absmaxes=(FULL_SCALE,) * SLICES):
+    slices = [ladder_slice(absmax) for absmax in absmaxes]
     activations = [code for part in slices for code in part]
     weights = [row_weights(rng, [[total for total, _ in blocks] for blocks in row]) for row in rows]
     scales = [[code for blocks in row for _, code in blocks] for row in rows]
     return Vector(tag, activations, weights, scales)
+
+
+def binade_carries():
+    # ladder absmaxes with an integer accumulator below 2^24 whose product with the dequantize factor rounds up
+    # to a power of two
+    found = []
+    for mantissa in range(128):
+        absmax = 133 << 7 | mantissa
+        significand = 0x800000 | model.table_factors(absmax)[1] & 0x7FFFFF
+        total = -(-((1 << 47) - (1 << 22)) // significand)
+        if total * significand < 1 << 47 and total < 1 << 24:
+            found.append((absmax, total))
+    return found
+
+
+def carry_rows(rng, carries):
+    rows = []
+    for shift in (0, 3, 6, -5):
+        for sign in (1, -1):
+            row = []
+            for _, total in carries:
+                row.append(padded([(sign * (total >> 8), scale_code(128, 8 + shift)),
+                                   (sign * (total & 0xFF), scale_code(128, shift))]))
+            rows.append(row)
+
+    # block sums of 17 bits against odd scale significands give 25-bit products, which are exact ties
+    while len(rows) % ROWS:
+        row = []
+        for _ in range(SLICES):
+            blocks = []
+            for _ in range(model.BLOCKS):
+                significand = rng.randrange(157, 256, 2)
+                total = rng.randrange(-(-(1 << 24) // significand) | 1, SUM_HIGH, 2)
+                blocks.append((total * rng.choice((1, -1)), scale_code(significand, rng.randrange(-6, 7))))
+            row.append(blocks)
+        rows.append(row)
+    return rows
 
 
 def arith_case():
@@ -464,6 +529,10 @@ def arith_case():
     for tag in (3, 4):
         slices = [random_slice(rng, rng.randrange(100, 151) << 7 | mantissas.pop(0)) for _ in range(SLICES)]
         vectors.append(make_vector(rng, tag, slices, scales=balanced_scales(rng, ROWS, slices)))
+
+    # dequantize steps that carry into the exponent, and block products that round on a tie
+    carries = rng.sample(binade_carries(), SLICES)
+    vectors.append(block_vector(rng, 5, carry_rows(rng, carries), [absmax for absmax, _ in carries]))
     return vectors
 
 

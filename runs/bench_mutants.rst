@@ -50,3 +50,81 @@ ports that tells them apart from the design:
 The leading-zero counts 26 and 27 of the FP32 adder, a survivor of an earlier
 draw, are out of reach of the arithmetic, and counter wrap would take 2^32
 events.
+
+Mutants of the partition draws
+------------------------------
+
+The sign-off draws of the slice (``u_slice0``) and the front end ran the nine
+bench runs that their design descriptions listed, which left out ``arith`` and
+``reset_pulse``. Ten slice mutants and seven front-end mutants survived. Both
+descriptions now list the tile's runs, and three runs were strengthened or
+added:
+
+- ``workload`` fails when the first results of two consecutive vectors are
+  further apart than 256 cycles for each row block of the first (interface
+  document, Throughput).
+- ``arith`` has a vector whose slices each take an absmax for which an integer
+  accumulator below 2^24 times the dequantize factor rounds up to a power of
+  two, with rows of 17-bit block sums against odd scale significands, whose
+  25-bit products are exact ties.
+- ``absmax`` has a half-step vector with ties to even in its last group,
+  followed by a vector whose quantize factor has an odd significand. Three more
+  vectors bring in the absmax (exponent field 120) after or beside a value of
+  exponent field 118, which is smaller in bits 4:3 and larger in bits 2:1, once
+  for each comparison of the running maximum, and once beside a value that
+  differs from it only in the two low mantissa bits.
+- the new ``vector_holds`` run stops the weights at vector boundaries for up
+  to 1,000 cycles and lets one vector through at a time, so that a build frees
+  one activation side while the other still waits for its own build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - slice, all
+     - 26 of 30
+     - 29 of 30
+   * - slice, control
+     - 14 of 20
+     - 17 of 20
+   * - front end, all
+     - 26 of 30
+     - 29 of 30
+   * - front end, control
+     - 17 of 20
+     - 20 of 20
+
+The two handoff mutants of table ready (the read side inverted in the busy
+update, and the side index stuck at 1) hold back every second build by one
+vector, so every second vector of the workload takes 512 cycles (384 a block on
+average) and the throughput check fails. The rounding carry into the exponent
+of the block multiplier is caught by the new ``arith`` vector, and a majority
+bit of its carry-save tree and the zero sign of the row adder by the ``arith``
+rows that were already there. The lost reset of the scale unit's valid train
+leaves a partial valid after a short ``rst_n`` pulse in ``reset_pulse``, which
+the label queue's assertion on a sum with no label stops. In the front end the
+two absmax comparator mutants and the trailing-zero register of slice 1's
+quantize factor loaded outside group 0 are caught by ``absmax``, the held flag
+of activation side 1 by ``vector_holds``, and the stall term and the forward
+buffer's reset by ``reset_pulse``.
+
+The survivors left have no behaviour at the tile's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test shows it
+   * - ``build_grant[0]`` of ``u_slice0`` stuck at 1
+     - the front end takes the AND of the grants of all four slices, and the
+       other three run in lockstep with it and grant side 0 only when it is due
+   * - the scale unit's ``final_phase`` set at every row end (two mutants) or
+       reset to 1
+     - it only selects the multiplier operands while ``running`` is low, whose
+       products reach ``p_data`` only while ``p_valid`` is low
+   * - generate bit 14 of the low prefix tree of lane 2 in slice 0 stuck at 0
+     - in a model of the lane's carry-save rows, none of the 16,384 pairs of
+       quantize-factor significand and activation mantissa has a carry out of
+       bit 22 that bit 14 alone generates

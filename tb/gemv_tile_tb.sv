@@ -1138,6 +1138,12 @@ module gemv_tile_tb;
       intervals = "";
       for (int k = 1; k < plan_total; k++)
         intervals = {intervals, $sformatf(" %0d", first_result_cycle[k] - first_result_cycle[k - 1])};
+
+      // one row block every GROUPS cycles at full rate, back-to-back one-block vectors included
+      for (int k = 1; k < plan_total; k++)
+        if (first_result_cycle[k] - first_result_cycle[k - 1] > vector_weight_beats[plan_vector[k - 1]])
+          fail($sformatf("first results of plan entries %0d and %0d are %0d cycles apart, %0d at the most",
+                         k - 1, k, first_result_cycle[k] - first_result_cycle[k - 1], vector_weight_beats[plan_vector[k - 1]]));
       $display("workload: cycles between the first results of consecutive vectors:%s", intervals);
       $display("workload: steady state over entries %0d to %0d, first results at cycles %0d and %0d",
                first, last, first_result_cycle[first], first_result_cycle[last]);
@@ -1703,6 +1709,28 @@ module gemv_tile_tb;
     final_registers();
   endtask
 
+  // The weights stop at a vector boundary until both table sides and both activation sides are full, then go on
+  // for one vector at a time. Each build then frees one activation side while the other still waits for its build.
+  task automatic test_vector_holds();
+    int holds [6] = '{1000, 1000, 1000, 1000, 300, 40};
+
+    while (plan_total < 4)
+      add_next_entry();
+    start_up();
+    sources_on = 1'b1;
+    foreach (holds[k]) begin
+      while (plan_total < weight_entry + 8)
+        add_next_entry();
+      weight_stop_entry = weight_entry + 1;
+      weight_stop_beat = 0;
+      wait_weight_beat(weight_stop_entry, 0);
+      wait_cycles(holds[k]);
+    end
+    weight_stop_entry = -1;
+    wait_done(40000);
+    final_registers();
+  endtask
+
   // rst_n low for exactly this many rising clk edges
   task automatic pulse_reset(int edges);
     @(posedge clk);
@@ -1790,7 +1818,7 @@ module gemv_tile_tb;
     void'($value$plusargs("cases=%s", case_directory));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload", "regport":
+      "workload", "regport", "vector_holds":
         case_name = "workload";
       "multiblock", "absmax", "special", "pairing", "arith":
         case_name = test_name;
@@ -1815,6 +1843,7 @@ module gemv_tile_tb;
       "reset_sweep": test_reset_sweep();
       "reset_pulse": test_reset_pulse();
       "regport": test_regport();
+      "vector_holds": test_vector_holds();
       default: ;
     endcase
     wait_cycles(16);
