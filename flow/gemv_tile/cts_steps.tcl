@@ -202,3 +202,264 @@ proc tree_after {} {
     }
   }
 }
+
+# spine for the top's registers
+# The tree builder lays its upper levels straight across the partitions, where
+# only M7 is free, and global routing then takes those nets round through the
+# channels (run route_tile_01). The top's registers hang instead on a spine of
+# placed buffers along the strips and channels. Each stop of the spine drives a
+# tap buffer, delayed to the latest stop, and the tree builder makes a local
+# tree below each tap and each clock gate only.
+set spine_spacing 120.0
+
+proc spine_line {prefix input points} {
+  global spine_spacing spine_stops
+  set net $input
+  set index 0
+  lassign [lindex $points 0] x y
+  foreach point [lrange $points 1 end] {
+    lassign $point next_x next_y
+    set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    set steps [expr {max(1, int(ceil($length / $spine_spacing)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set at_x [expr {$x + ($next_x - $x) * $step / double($steps)}]
+      set at_y [expr {$y + ($next_y - $y) * $step / double($steps)}]
+      set name ${prefix}_$index
+      set net [place_clock_buffer $name BUFx16f_ASAP7_75t_L $net $at_x $at_y]
+      lappend spine_stops [list $net $at_x $at_y $name]
+      incr index
+    }
+    set x $next_x
+    set y $next_y
+  }
+  return $net
+}
+
+proc spine_stop_near {x y} {
+  global spine_stops
+  set best ""
+  set distance Inf
+  foreach stop $spine_stops {
+    set length [expr {abs([lindex $stop 1] - $x) + abs([lindex $stop 2] - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set best $stop
+    }
+  }
+  return [lindex $best 0]
+}
+
+# the nearest stop to an instance among those in its lane
+proc spine_stop_for {lanes inst} {
+  global spine_stops
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set best ""
+  set distance Inf
+  foreach lane $lanes {
+    lassign $lane x0 y0 x1 y1
+    if {$x < $x0 - 1 || $x > $x1 + 1 || $y < $y0 - 1 || $y > $y1 + 1} {
+      continue
+    }
+    foreach stop $spine_stops {
+      lassign $stop net stop_x stop_y
+      if {$stop_x < $x0 || $stop_x > $x1 || $stop_y < $y0 || $stop_y > $y1} {
+        continue
+      }
+      set length [expr {abs($stop_x - $x) + abs($stop_y - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set best $stop
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 74 "clock sink [$inst getName] lies in no lane of the spine"
+  }
+  return $best
+}
+
+proc tree_before {} {
+  uplevel #0 {
+    set dbu [$block getDbUnitsPerMicron]
+    set spine_stops {}
+    set clock_port [$block findBTerm clk]
+    set port_net [$clock_port getNet]
+    set box [$clock_port getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+    # lanes of the strips and channels, and their centre lines
+    set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+    set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+    set slices_right [expr {$east_x + $slice_width}]
+    set slices_top [expr {$north_y + $slice_height}]
+    set middle_low [expr {$south_y + $slice_height}]
+    set south_line [expr {$south_y / 2.0}]
+    set north_line [expr {($slices_top + $die_top) / 2.0}]
+    set west_line [expr {$west_x / 2.0}]
+    set east_line [expr {($slices_right + $die_right) / 2.0}]
+    set middle_line [expr {($middle_low + $north_y) / 2.0}]
+    set channel_lines [list [expr {($west_x + $slice_width + $front_x) / 2.0}] \
+      [expr {($front_x + $front_width + $east_x) / 2.0}]]
+    set lanes [list \
+      [list 0 0 $die_right $south_y] \
+      [list 0 $slices_top $die_right $die_top] \
+      [list 0 0 $west_x $die_top] \
+      [list $slices_right 0 $die_right $die_top] \
+      [list [expr {$west_x + $slice_width}] 0 $front_x $die_top] \
+      [list [expr {$front_x + $front_width}] 0 $east_x $die_top] \
+      [list $west_x $middle_low [expr {$west_x + $slice_width}] $north_y] \
+      [list $east_x $middle_low $slices_right $north_y]]
+
+    # spine
+    # South from the port, up the west and east strips and both channels, then
+    # along the north strip and across the middle channels.
+    spine_line spine_south $port_net [list [list $port_x $port_y] [list $port_x $south_line] \
+      [list $east_line $south_line]]
+    spine_line spine_west [spine_stop_near $west_line $south_line] \
+      [list [list $west_line $south_line] [list $west_line $north_line]]
+    spine_line spine_east [spine_stop_near $east_line $south_line] \
+      [list [list $east_line $south_line] [list $east_line $north_line]]
+    set index 0
+    foreach line $channel_lines {
+      spine_line spine_channel$index [spine_stop_near $line $south_line] \
+        [list [list $line $south_line] [list $line $north_line]]
+      incr index
+    }
+    set north_start [spine_stop_near [lindex $channel_lines 0] $north_line]
+    spine_line spine_north_west $north_start [list [list [lindex $channel_lines 0] $north_line] [list $west_line $north_line]]
+    set north_start [spine_stop_near [lindex $channel_lines 1] $north_line]
+    spine_line spine_north_east $north_start [list [list [lindex $channel_lines 1] $north_line] [list $east_line $north_line]]
+    spine_line spine_middle_west [spine_stop_near $west_line $middle_line] \
+      [list [list $west_line $middle_line] [list [lindex $channel_lines 0] $middle_line]]
+    spine_line spine_middle_east [spine_stop_near $east_line $middle_line] \
+      [list [list $east_line $middle_line] [list [lindex $channel_lines 1] $middle_line]]
+
+    # clock gates by stop
+    # A gated bank can spread along a whole strip, and the tree below its gate
+    # would cross the partitions again. Each gate is copied for every stop that
+    # its registers lie nearest to, and each copy stands among its group. The
+    # copies share the gate's clock, enable and test enable.
+    set copies 0
+    foreach gate [$block getInsts] {
+      set master [$gate getMaster]
+      if {![string match ICG* [$master getName]] || [[$gate findITerm CLK] getNet] ne $port_net} {
+        continue
+      }
+      set output [$gate findITerm GCLK]
+      set groups {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} {
+          dict lappend groups [spine_stop_for $lanes [$iterm getInst]] $iterm
+        }
+      }
+      set index 0
+      dict for {stop group} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        # the register nearest the group's centre, which lies in its lane
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set distance Inf
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] member_x member_y
+          set length [expr {abs($member_x - $centre_x) + abs($member_y - $centre_y)}]
+          if {$length < $distance} {
+            set distance $length
+            set x $member_x
+            set y $member_y
+          }
+        }
+        if {$index == 0} {
+          $gate setLocation $x $y
+        } else {
+          set name [$gate getName]_stop$index
+          set copy [odb::dbInst_create $block $master $name]
+          foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          set net [odb::dbNet_create $block ${name}_gclk]
+          $net setSigType CLOCK
+          [$copy findITerm GCLK] connect $net
+          foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          $copy setLocation $x $y
+          $copy setPlacementStatus PLACED
+          incr copies
+        }
+        incr index
+      }
+    }
+
+    # sinks to the nearest stop in their lane
+    set taps {}
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isInputSignal] || [string match spine_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      dict lappend taps [spine_stop_for $lanes [$iterm getInst]] $iterm
+    }
+    set tap_buffers {}
+    set index 0
+    dict for {stop iterms} $taps {
+      lassign $stop net x y
+      set net [place_clock_buffer clkbuf_tap$index $clock_buffer $net $x [expr {$y + 1.0}]]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend tap_buffers clkbuf_tap$index
+      incr index
+    }
+
+    # taps delayed to the latest
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set latest 0.0
+    set arrivals {}
+    foreach name $tap_buffers {
+      set arrival [get_property [get_pins $name/A] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      dict set arrivals $name $arrival
+    }
+    set tap_nets {}
+    set delays 0
+    foreach name $tap_buffers {
+      set buffer [$block findInst $name]
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      lassign [$buffer getLocation] x y
+      set count [expr {int(round(($latest - [dict get $arrivals $name]) / 17.0))}]
+      for {set step 0} {$step < $count} {incr step} {
+        set net [place_clock_buffer clkdelay_${name}_$step $clock_buffer $net \
+          [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]]
+        incr delays
+      }
+      $input disconnect
+      $input connect $net
+      lappend tap_nets [[[$buffer findITerm Y] getNet] getName]
+    }
+    unset_propagated_clock [all_clocks]
+    puts [format "clock spine: %d stops, %d taps with %d delay buffers to the latest at %.1f ps, %d gate copies" \
+      [llength $spine_stops] [llength $tap_buffers] $delays $latest $copies]
+
+    # the tree builder's nets
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
+      }
+    }
+    lappend tap_nets [[[$block findBTerm reg_clk] getNet] getName]
+    lappend cts_options -clk_nets [join $tap_nets " "]
+  }
+}
