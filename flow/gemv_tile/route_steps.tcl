@@ -16,3 +16,14 @@ proc route_after_global {} {
     estimate_parasitics -global_routing
   }
 }
+
+# router rounds
+# The tile is routed with its tree's known misses, and its first round left
+# about 4,000 markers on a trial from cts_tile_02. The router stops after ten
+# rounds, and what it leaves is read at sign-off.
+proc detailed_route_before {} {
+  rename ::detailed_route ::detailed_route_unbounded
+  proc ::detailed_route {args} {
+    ::detailed_route_unbounded {*}$args -droute_end_iter 10
+  }
+}
