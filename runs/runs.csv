@@ -26,3 +26,6 @@ cts_tile_02,gemv_tile,cts,-73.4,-474.6,-117.4,,,,44025,partition trunk and gated
 route_slice_04,gemv_slice,route,6.4,0.0,6.3,0,0,,33184,four buffers on each scan input and 12 ps route setup margin; SIGNOFF PASS (build/signoff/gemv_slice_full3); routed utilization 48.28%
 route_tile_01,gemv_tile,global route,-1486.5,,-811.8,0,,,44025,no repairs on global routes; clock and data nets detour round the partitions through the channels; latency 472 to 1589 ps at SS; stopped at the stage's bars
 cts_tile_03,gemv_tile,cts,-67.3,,-189.6,,,,,trial: clock gates copied by region (95 copies of 42 gates); top registers' mean 728.8 ps against 595.5; stopped in hold repair; not kept
+signoff_01,gemv_front,signoff,3.8,0.0,3.0,0,0,4158,40713,make signoff from a clean checkout; same layout as route_front_02; SIGNOFF PASS (27 checks)
+signoff_01,gemv_slice,signoff,0.5,0.0,6.3,0,0,3994,33184,make signoff from a clean checkout; same layout as route_slice_04; SIGNOFF PASS (27 checks); mutants 29 of 30 and 17 of 20
+route_tile_02,gemv_tile,global route,-298.7,,-71.6,0,10719,,42728,spine along the strips and channels with 76 gate copies; latency 506.8 to 747.0 ps on global routes; first router round 56.5 min at 5 threads left 10719 markers; no GDS yet (signoff_01)

@@ -8,15 +8,19 @@ of signed group sums. The tile is a top level (`gemv_tile`) with two hardened
 partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (`gemv_slice`, four instances), with 20 SRAMs in all.
 
-![placed tile, slice and front end](runs/place_07.png)
+![placed tile](runs/route_tile_02.png)
 
-*Placed tile on the partition abstracts (left), slice (middle) and front end
-(right), run place_07.*
+*The tile as placed on the routed partitions' views, run route_tile_02. The
+routed slice and front end are in runs/route_slice_04.png and
+runs/route_front_02.png, which signoff_01 reproduced to the byte.*
 
-Both partitions are signed off (`SIGNOFF PASS`, runs route_front_02 and
-route_slice_04). The tile is not: its clock tree misses the insertion delay,
-skew and clock-gate enable targets, and it has no detailed route yet (see
-Status).
+`make signoff` from a clean checkout (run signoff_01) rebuilt every level to
+GDS and ran the `signoff` command on each, with the project's own checks. Both
+partitions are signed off (`SIGNOFF PASS`), with the same layouts as their
+earlier runs route_front_02 and route_slice_04. The tile is not: its tree now runs on a spine along the strips and channels, and its route
+stage in that run was stopped in the detailed router's second round, so the
+tile has no GDS and no sign-off run from it yet.
+Its misses are listed in `signoff/pending` (see Status).
 
 ## Rows per slice
 
@@ -34,27 +38,27 @@ timing views, which are typical only, are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile not routed yet | route_front_02, route_slice_04, cts_tile_02 |
-| Core clock, setup at SS | 909 ps | front end +3.8 ps, slice +0.5 ps (sign-off); tile -73.4 ps after its tree (flow) | route_front_02, route_slice_04, cts_tile_02 |
-| Hold at FF | 0 ps or more | front end +3.0 ps, slice +6.3 ps (sign-off); tile -88.8 ps after its tree (flow) | route_front_02, route_slice_04, cts_tile_02 |
-| Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload` |
-| Bench on RTL | every run passes | 11 of 11 (`tb/run.sh`); the 9 that signoff runs pass | `signoff` bench check, route_slice_04 |
-| Gate-level bench | every run passes | 18 of 18 items on each partition's netlists | route_front_02, route_slice_04 |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | `signoff` mutants check, route_slice_04 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage check |
-| Utilization, slice | 46% | 46.07% placed, 48.28% routed (a miss, see doc/plan.rst, Die area) | route_slice_04 |
-| Utilization, front end | 53% | 52.38% placed, 52.95% routed | route_front_02 |
+| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS, tile no sign-off run yet (still routing) | signoff_01 |
+| Core clock, setup at SS | 909 ps | front end +3.8 ps, slice +0.5 ps, tile -298.7 ps on global routes (flow) | signoff_01 |
+| Hold at FF | 0 ps or more | front end +3.0 ps, slice +6.3 ps, tile -71.6 ps on global routes (flow) | signoff_01 |
+| Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_01 |
+| Bench on RTL | every run passes | 12 of 12 (`tb/run.sh`); bench check 15 of 15 items in each partition's run | signoff_01 |
+| Gate-level bench | every run passes | 24 of 24 items on each partition's netlists; tile not run | signoff_01 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 17 of 20, front end 29 of 30 and 20 of 20, tile's draw 27 of 30 and 16 of 20 (`signoff --only bench,mutants` on the tile) | signoff_01, runs/bench_mutants.rst |
+| Coverage | 90% of lines and branches | slice 100% and 100%, front end 100% and 99.7% | signoff_01 |
+| Utilization, slice | 46% | 46.07% placed, 48.28% routed (a miss, see doc/plan.rst, Die area) | signoff_01 |
+| Utilization, front end | 53% | 52.38% placed, 52.95% routed | signoff_01 |
 | Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | cts_tile_02 (floorplan check) |
 | Channels between partitions | 12 um at most | 12 um | cts_tile_02 (floorplan check) |
-| SLVT share per level | 35% at most | 0% at every level | tests/slvt_share.py on the final partitions and the tile's tree database |
+| SLVT share per level | 35% at most | 0% at every level (partitions' final databases, the tile's tree database) | tests/slvt_share.py on the databases of signoff_01 |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,304 / 34,031 / 24,318 synthesized | synthesis |
-| Insertion delay, flat | 595 ps at most | not measured flat; tile's tree 363 to 665 ps at SS on the views | cts_tile_02 |
-| Skew, flat | 100 ps at most | not measured flat; about 300 ps from the extremes of the tile's tree | cts_tile_02 |
-| Static IR drop per rail | 3% (1.5% per level) | slice 0.81%, front end 0.48%; tile and sum not run | route_slice_04, route_front_02 |
-| DRC, LVS | clean | slice and front end pass; tile not routed | route_slice_04, route_front_02 |
-| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 | tests/scan/run.py, route_slice_04, route_front_02 |
-| Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py |
-| Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW (estimates, typical-only SRAM views) | route_slice_04, route_front_02 |
+| Insertion delay, flat | 595 ps at most | not measured flat (no routed tile); the top's registers 506.8 to 747.0 ps at SS on global routes | signoff_01 (route_tile_02) |
+| Skew, flat | 100 ps at most | not measured flat; 240.1 ps over the top's registers on global routes | signoff_01 (route_tile_02) |
+| Static IR drop per rail | 3% (1.5% per level) | slice 0.81%, front end 0.48%; tile and the sum not run | signoff_01 |
+| DRC, LVS | clean | slice and front end pass; tile not routed yet | signoff_01 |
+| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_01); tile 12 of 12 on its tree netlist (tests/scan/run.py on the tree database of signoff_01) | signoff_01 |
+| Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py on the frozen RTL |
+| Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW, tile not run (estimates, typical-only SRAM views) | signoff_01 |
 
 ## Using it
 
@@ -68,6 +72,8 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `make ci` | The test command: bench, mutants, model and FP32 checks, the slice through placement, early sign-off checks of every level, floorplan check. Ends on `N passed, N failed`. |
 | `make synth` | Synthesis of every level to `build/<level>/1_synth.v` |
 | `make place` | Floorplan, power grid and placement of every level, partition abstracts |
+| `make gds` | Every level through its tree, route, ECO and finish stages to `build/<level>/final.gds`, with the partitions' routed views |
+| `make signoff` | `make gds`, then the `signoff` command on every level and the project's own checks (flat timing, summed IR drop, SLVT share, scan shift, four-state reset, floorplan). Ends on `N passed, N failed`; logs in `build/signoff/steps` |
 | `bash tb/run.sh [test]` | The tile bench in Verilator |
 | `signoff run signoff/gemv_tile.toml` | Sign-off of the tile (partitions: `signoff/gemv_slice.toml`, `signoff/gemv_front.toml`) |
 
@@ -90,12 +96,12 @@ stage is redone only when the content of its inputs changes.
 
 ## Status
 
-Closed: specification, model, RTL of every unit, testbench (11 runs, all
+Closed: specification, model, RTL of every unit, testbench (12 runs, all
 passing on RTL and on both partitions' netlists), mutants and coverage above
 their bars (coverage also runs in CI), constraints by mode, every level
 synthesized and placed at 909 ps, and both partitions routed to GDS with their
-views and signed off (records route_front_02 and route_slice_04, figures in
-`runs/signoff.csv`).
+views and signed off from `make signoff` on a clean checkout (run signoff_01,
+figures in `runs/signoff.csv`).
 
 The RTL is frozen at the tag `rtl-freeze`. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The tile's
@@ -103,21 +109,22 @@ tree is mended in the flow, not in its gating RTL.
 
 Open, with the runs that show them:
 
+- The tile has no GDS and no sign-off run yet. In signoff_01 its detailed
+  router's first round took 56.5 minutes at 5 threads and left 10,719 markers
+  in the crowded strips and channels, and the run was stopped in its second
+  round (runs/signoff_01.rst). Flat timing across the hierarchy, the summed IR drop,
+  the tile's gate-level bench and its power have therefore not run. Until
+  they have, `make signoff` has not completed on every level.
+- The tile's tree (runs/route_tile_02) hangs the top's registers on a spine
+  along the strips and channels. On global routes its registers come in at
+  506.8 to 747.0 ps at SS (595 allowed, 240 ps of spread against 100), setup
+  reads -298.7 ps (the adder tree and the weight stream cross between lanes)
+  and hold at FF -71.6 ps. The tree of cts_tile_02 had read 472.5 to
+  1,589.0 ps there, since global routes took its upper levels round the
+  partitions (runs/route_tile_01).
 - The routed slice is 2.3 points over its 46% utilization (48.28%), which the
   floorplan check reports on its final database and `signoff/pending` lists
   (doc/plan.rst, Die area).
-- The tile's clock tree (run cts_tile_02) brings the top's registers in at up
-  to 665 ps at SS (595 allowed) and spreads the registers over about 300 ps
-  (100 allowed), and its clock-gate enables miss by 73 ps. Its
-  first route attempt read -628 ps of hold on global-route parasitics where
-  placement read -6.5 ps, and was stopped in hold repair. The jump sits in
-  one buffer of the adder tree's gated branch (513 ps on a 47 x 45 um net),
-  which points at the global-route parasitic estimate of that net; it is not
-  settled yet. The tile has no
-  detailed route, GDS or sign-off run yet, so flat timing across the
-  hierarchy and the summed IR drop have not run on a routed tile.
-- Scan shift on final netlists has run on both partitions, not on the tile.
-- `make signoff` from a clean checkout has not been run: the partitions take
-  about 80 minutes each to route and the tile's route does not complete yet.
-- Mutant survivors have no better tests yet (4 of 30 and 6 of 20 in the slice's
-  run), and the narrow revision has not been started.
+- Five mutants of the partition draws survive with no difference at the
+  tile's ports, each with its reason in runs/bench_mutants.rst.
+- The narrow revision has not been started.
