@@ -43,14 +43,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset input enters only its own domain's two-flop gemv_sync"
 
-# scan_mode holds every reset inactive in shift, and the chains pass through the
-# synchronizers as plain shift data
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset inputs reach only synchronizer flops whose output scan_mode overrides"
-
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,49 @@
+Tile routed by hand from the global routes of signoff_01 (trial)
+================================================================
+
+The tile's route stage in signoff_01 had saved its global-route database
+(``6_grt.odb``, after the slew repair) before it was stopped in the detailed
+router. The rest of the route stage was run by hand on a copy of it, with the
+stage's own commands and the router bounded at one round, at 10 threads. The
+router counts that bound as rounds 0 and 1, so it ran two. The ECO stage (no
+repairs for the tile) and the finish stage followed, and gave a GDS. This is a
+trial outside ``make``, whose route stage runs up to ten rounds at its own
+thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round (10 threads)
+     - markers
+     - time
+   * - 0
+     - 10,715
+     - 33 min
+   * - 1
+     - 1,066
+     - 47 min
+
+The markers left are end-of-line keep-outs (299), metal spacing (257),
+rechecks (256), cut spacing (96), shorts (84) and end-of-line spacing (73), in
+the crowded channels and strips. On extracted parasitics::
+
+    routed: setup SS -234.1 / -22558.8 ps, FF -53.1 ps, hold SS -80.4 FF -66.0 ps, register latency SS 371.6 to 660.2 ps, overflow 0, drc 1066, cells 43907
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted)
+     - route_tile_03
+   * - setup, SS (ps)
+     - -234.1 (TNS -22.6 ns)
+   * - hold, FF (ps)
+     - -66.0 (``u_result_fifo.entry[718]_reg`` to the adder tree's final sum)
+   * - top's register latency, SS (ps)
+     - 471.0 to 708.8 (skew 237.7)
+   * - all register latency with the partitions' views, SS (ps)
+     - 371.6 to 660.2
+   * - router markers
+     - 1,066
+
+The picture is the routed tile; the wires fill the vertical and middle
+channels and the south strip.
