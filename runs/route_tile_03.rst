@@ -63,7 +63,8 @@ record was written:
 
    * - Check
      - Result
-   * - size, design, structure, grid, parasitics, placement, corners, macros, power
+   * - size, design, structure, grid, parasitics, placement, corners, macros,
+       power, exceptions, sdc
      - pass
    * - crossings
      - fail, 5 of 6: the shift-mode entry for ``rst_n`` and ``reg_rst_n``
@@ -79,8 +80,11 @@ record was written:
    * - lvs
      - fail, 6 of 7: 34 shorts, among them VDD and VSS to signal nets, which
        the router's 84 short markers account for
+   * - clocks
+     - fail, 11 of 16: port register skew 98.2 ps at SS against 45.5 ps
+       (14 of 2,482 port registers), clock slew 68.2 ps at TT against 60 ps
+       (13 pins)
 
-The checks still running were clocks, constrained, sdc, routing, ir and
-exceptions. The project's own scan shift passed 12 of 12 chains on this
-tile's final netlist with the partitions' final netlists, and its SLVT share
-is 0.0% of 35,621 cells.
+The checks constrained, routing and ir were still running. The project's own
+scan shift passed 12 of 12 chains on this tile's final netlist with the
+partitions' final netlists, and its SLVT share is 0.0% of 35,621 cells.

@@ -38,7 +38,7 @@ timing views, which are typical only, are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile no run from `make signoff`, a partial run on the trial layout fails slack, electrical and lvs | signoff_01, route_tile_03 |
+| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile no run from `make signoff`, a partial run on the trial layout fails slack, electrical, clocks and lvs | signoff_01, route_tile_03 |
 | Core clock, setup at SS | 909 ps | front end +3.8 ps, slice +0.5 ps (signoff_01); tile -234.1 ps (trial layout, sign-off) | signoff_01, route_tile_03 |
 | Hold at FF | 0 ps or more | front end +3.0 ps, slice +6.3 ps (signoff_01); tile -66.0 ps (trial layout, sign-off) | signoff_01, route_tile_03 |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_01 |
@@ -115,7 +115,7 @@ Open, with the runs that show them:
   stopped in its second round (runs/signoff_01.rst). A trial routed the rest
   by hand from the same global routes at 10 threads (run route_tile_03, two
   rounds, 1,066 markers) and made a GDS. A partial sign-off run on it fails
-  slack, electrical and lvs, which `signoff/pending` lists; the function
+  slack, electrical, clocks and lvs, which `signoff/pending` lists; the function
   checks, the proofs and the DRC deck were left out. Flat timing across the
   hierarchy and the summed IR drop have not run.
 - The tile's tree (runs/route_tile_02) hangs the top's registers on a spine
