@@ -55,8 +55,7 @@ Sign-off on the trial layout
 was run on this GDS, with the partitions' layouts and sign-off runs of
 signoff_01. The function checks (bench, coverage, mutants, gate-level bench),
 the logic proofs (equiv, rtl) and the kit's DRC deck were left out to save
-time, so the run is partial and signs nothing off. What it gave before this
-record was written:
+time, so the run is partial and signs nothing off:
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +84,18 @@ record was written:
        (14 of 2,482 port registers), clock slew 68.2 ps at TT against 60 ps
        (13 pins)
 
-The checks constrained, routing and ir were still running. The project's own
+   * - constrained
+     - pass
+   * - routing
+     - fail, 4 of 32: 739 rule violations (56 V3 cut spacing, a V3 cut short
+       of VSS to a signal net at 179.5, 14.6 um among them)
+   * - ir
+     - fail, 1 of 2: VSS drops 12.8% (89.5 mV at 194.3, 18.9 um) against
+       1.5%, beside that short; VDD passes
+
+The run ended ``SIGNOFF FAIL`` with 12 checks passed. The tile's power in it
+is 197.0 mW at TT with the partitions counted at their own runs (an estimate,
+typical-only SRAM views), and its routed utilization 75.1% of the strips and
+channels. The project's own
 scan shift passed 12 of 12 chains on this tile's final netlist with the
 partitions' final netlists, and its SLVT share is 0.0% of 35,621 cells.

@@ -38,7 +38,7 @@ timing views, which are typical only, are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile no run from `make signoff`, a partial run on the trial layout fails slack, electrical, clocks and lvs | signoff_01, route_tile_03 |
+| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile no run from `make signoff`, a partial run on the trial layout fails slack, electrical, clocks, lvs, routing, ir and crossings (since fixed) | signoff_01, route_tile_03 |
 | Core clock, setup at SS | 909 ps | front end +3.8 ps, slice +0.5 ps (signoff_01); tile -234.1 ps (trial layout, sign-off) | signoff_01, route_tile_03 |
 | Hold at FF | 0 ps or more | front end +3.0 ps, slice +6.3 ps (signoff_01); tile -66.0 ps (trial layout, sign-off) | signoff_01, route_tile_03 |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_01 |
@@ -54,11 +54,11 @@ timing views, which are typical only, are estimates.
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,304 / 34,031 / 24,318 synthesized | synthesis |
 | Insertion delay, flat | 595 ps at most | not measured flat; the top's registers 471.0 to 708.8 ps at SS extracted on the trial layout, all registers with the partitions' views 371.6 to 660.2 ps | route_tile_03 (flow) |
 | Skew, flat | 100 ps at most | not measured flat; 237.7 ps over the top's registers, extracted on the trial layout | route_tile_03 (flow) |
-| Static IR drop per rail | 3% (1.5% per level) | slice 0.81%, front end 0.48%; tile and the sum not run | signoff_01 |
+| Static IR drop per rail | 3% (1.5% per level) | slice 0.81%, front end 0.48% (signoff_01); tile's trial layout VSS 12.8% beside a VSS short; the sum not run | signoff_01, route_tile_03 |
 | DRC, LVS | clean | slice and front end pass (signoff_01); tile's trial layout has 1,066 router markers and 34 shorts in lvs, DRC deck not run | signoff_01, route_tile_03 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_01); tile 12 of 12 on its tree netlist (tests/scan/run.py on the tree database of signoff_01) | signoff_01 |
 | Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py on the frozen RTL |
-| Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW, tile not run (estimates, typical-only SRAM views) | signoff_01 |
+| Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW (signoff_01), tile 197.0 mW with the partitions (trial layout) (estimates, typical-only SRAM views) | signoff_01, route_tile_03 |
 
 ## Using it
 
@@ -115,7 +115,8 @@ Open, with the runs that show them:
   stopped in its second round (runs/signoff_01.rst). A trial routed the rest
   by hand from the same global routes at 10 threads (run route_tile_03, two
   rounds, 1,066 markers) and made a GDS. A partial sign-off run on it fails
-  slack, electrical, clocks and lvs, which `signoff/pending` lists; the function
+  slack, electrical, clocks, lvs, routing and ir, which `signoff/pending`
+  lists; the function
   checks, the proofs and the DRC deck were left out. Flat timing across the
   hierarchy and the summed IR drop have not run.
 - The tile's tree (runs/route_tile_02) hangs the top's registers on a spine
