@@ -99,3 +99,20 @@ typical-only SRAM views), and its routed utilization 75.1% of the strips and
 channels. The project's own
 scan shift passed 12 of 12 chains on this tile's final netlist with the
 partitions' final netlists, and its SLVT share is 0.0% of 35,621 cells.
+
+Flat timing
+-----------
+
+``tests/flat_timing.sh`` then read the tile's sign-off netlist and parasitics
+with the partitions' own, in both modes at SS and FF (68 passed, 16 failed)::
+
+    info  clk       top         6939 registers, latency   506.4 to   660.2 ps
+    info  clk       u_slice1    3521 registers, latency   593.2 to   633.7 ps
+    FAIL  insertion func/SS/clk: 660.2 ps at u_adder_tree.pair_sum[48]_reg/CLK, 23659 registers (at most 595)
+    FAIL  skew func/SS/clk: 153.8 ps, earliest 506.4 ps at u_fwd_skid.spare_valid_reg/CLK (at most 100)
+    FAIL  setup func/SS: worst slack -302.2 ps at u_slice1/weights_w[10]_reg/D (at least 0)
+    FAIL  hold func/FF: worst slack -66.0 ps at u_adder_tree.u_add_final.total_2[11]_reg/SI (at least 0)
+
+At FF the insertion delay passes (436.5 ps) and the skew is 114.1 ps. Three
+drivers had no parasitics in the SS session, which the script also fails. The
+summed IR drop (tests/ir_sum.py) was not run.

@@ -52,8 +52,8 @@ timing views, which are typical only, are estimates.
 | Channels between partitions | 12 um at most | 12 um | cts_tile_02 (floorplan check) |
 | SLVT share per level | 35% at most | 0% at every level (partitions' final databases, the tile's tree database) | tests/slvt_share.py on the databases of signoff_01 |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,304 / 34,031 / 24,318 synthesized | synthesis |
-| Insertion delay, flat | 595 ps at most | not measured flat; the top's registers 471.0 to 708.8 ps at SS extracted on the trial layout, all registers with the partitions' views 371.6 to 660.2 ps | route_tile_03 (flow) |
-| Skew, flat | 100 ps at most | not measured flat; 237.7 ps over the top's registers, extracted on the trial layout | route_tile_03 (flow) |
+| Insertion delay, flat | 595 ps at most | 660.2 ps at SS over 23,659 registers, flat on the trial layout (top 506.4 to 660.2 ps, partitions 576.3 to 633.7 ps) | route_tile_03 (tests/flat_timing.sh) |
+| Skew, flat | 100 ps at most | 153.8 ps at SS, 114.1 ps at FF, flat on the trial layout | route_tile_03 (tests/flat_timing.sh) |
 | Static IR drop per rail | 3% (1.5% per level) | slice 0.81%, front end 0.48% (signoff_01); tile's trial layout VSS 12.8% beside a VSS short; the sum not run | signoff_01, route_tile_03 |
 | DRC, LVS | clean | slice and front end pass (signoff_01); tile's trial layout has 1,066 router markers and 34 shorts in lvs, DRC deck not run | signoff_01, route_tile_03 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_01); tile 12 of 12 on its tree netlist (tests/scan/run.py on the tree database of signoff_01) | signoff_01 |
@@ -117,8 +117,9 @@ Open, with the runs that show them:
   rounds, 1,066 markers) and made a GDS. A partial sign-off run on it fails
   slack, electrical, clocks, lvs, routing and ir, which `signoff/pending`
   lists; the function
-  checks, the proofs and the DRC deck were left out. Flat timing across the
-  hierarchy and the summed IR drop have not run.
+  checks, the proofs and the DRC deck were left out. Flat timing on it reads
+  660.2 ps of insertion delay and 153.8 ps of skew at SS, setup -302.2 ps at
+  SS and hold -66.0 ps at FF. The summed IR drop has not run.
 - The tile's tree (runs/route_tile_02) hangs the top's registers on a spine
   along the strips and channels. On global routes its registers come in at
   506.8 to 747.0 ps at SS (595 allowed, 240 ps of spread against 100), setup
