@@ -114,5 +114,5 @@ with the partitions' own, in both modes at SS and FF (68 passed, 16 failed)::
     FAIL  hold func/FF: worst slack -66.0 ps at u_adder_tree.u_add_final.total_2[11]_reg/SI (at least 0)
 
 At FF the insertion delay passes (436.5 ps) and the skew is 114.1 ps. Three
-drivers had no parasitics in the SS session, which the script also fails. The
+drivers had no parasitics in each session, which the script also fails. The
 summed IR drop (tests/ir_sum.py) was not run.
