@@ -15,8 +15,10 @@ record_step = @mkdir -p $(SIGNOFF_STEPS); \
 
 # Only SIGNOFF PASS passes. OPEN means that every miss is pending, which is
 # still no sign-off.
+# A level's run takes SIGNOFF_THREADS_<level> threads where that is set, else THREADS.
+signoff_threads = $(or $(SIGNOFF_THREADS_$(1)),$(THREADS))
 record_run = @mkdir -p $(SIGNOFF_STEPS); \
-  $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(THREADS) > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
+  $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(call signoff_threads,$(1)) > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
   case "$$(tail -n 1 $(SIGNOFF_STEPS)/$(1).log)" in \
     "SIGNOFF PASS"*) verdict=pass ;; \
     "SIGNOFF OPEN"*) verdict=open ;; \
@@ -42,6 +44,9 @@ partition_outputs = $(addprefix $(BUILD)/$(1)/final.,odb v sdc spef gds) \
 $(foreach partition,$(PARTITIONS),$(eval signoff-$(partition): $(call partition_outputs,$(partition)) | signoff-start))
 $(addprefix signoff-,$(PARTITIONS)):
 	$(call record_run,$(@:signoff-%=%))
+
+signoff-$(TOP): signoff-build $(addprefix signoff-,$(PARTITIONS))
+	$(call record_run,$(TOP))
 
 # project checks across the levels
 signoff-flat-timing: $(addprefix signoff-,$(signoff_levels))

@@ -17,13 +17,17 @@ proc route_after_global {} {
   }
 }
 
-# router rounds
-# The tile is routed with its tree's known misses, and its first round left
-# about 4,000 markers on a trial from cts_tile_02. The router stops after ten
-# rounds, and what it leaves is read at sign-off.
+# router rounds and threads
+# The tile is routed with its tree's known misses. At 5 threads the router's
+# first round took 56.5 minutes (signoff_01); at 10 threads a trial from the
+# same global routes took 33 and 47 minutes for its first two rounds, which
+# left 1,066 markers (route_tile_03). The router runs at 12 threads whatever
+# THREADS says, so that its rounds repeat at one count, and stops after seven
+# rounds. What it leaves is read at sign-off.
 proc detailed_route_before {} {
+  set_thread_count 12
   rename ::detailed_route ::detailed_route_unbounded
   proc ::detailed_route {args} {
-    ::detailed_route_unbounded {*}$args -droute_end_iter 10
+    ::detailed_route_unbounded {*}$args -droute_end_iter 6
   }
 }
