@@ -103,6 +103,24 @@ set hold_floor 1.0
 set hold_short [expr {min([dict get $before hold_SS_ps], [dict get $before hold_FF_ps]) < $hold_floor}]
 set setup_short [expr {[dict get $before wns_SS_ps] < 0.0}]
 
+# A level may leave setup out of its ECO (eco_setup_repair 0) where its setup
+# misses are beyond one, and may repair slews and loads in it
+# (eco_design_repair 1).
+if {![info exists eco_setup_repair]} {
+  set eco_setup_repair 1
+}
+if {![info exists eco_design_repair]} {
+  set eco_design_repair 0
+}
+set setup_short [expr {$setup_short && $eco_setup_repair}]
+set design_short 0
+if {$eco_design_repair} {
+  set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  set design_short [expr {$electrical_misses > 0}]
+  utl::info FLW 74 "eco: $electrical_misses slew, load and fanout misses before the ECO"
+}
+
 # A level whose misses are beyond an ECO sets eco_repair to 0 and keeps its
 # routed layout as it is. A level may bound the repairs in eco_limits.
 if {![info exists eco_limits]} {
@@ -113,11 +131,12 @@ if {[info exists eco_repair] && !$eco_repair} {
     [dict get $before hold_FF_ps] [dict get $before wns_SS_ps]]
   set hold_short 0
   set setup_short 0
+  set design_short 0
 }
 
 # An untouched layout keeps the route stage's markers.
 set drc_report $reports/6_route_drc.rpt
-if {$hold_short || $setup_short} {
+if {$hold_short || $setup_short || $design_short} {
   # lock the routed layout
   # The pins of each signal net are recorded with their cells' masters and
   # places, so that only nets whose pins changed lose their wires.
@@ -126,7 +145,7 @@ if {$hold_short || $setup_short} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [list $inst [[$inst getMaster] getName]]
     }
   }
   foreach net [$block getNets] {
@@ -136,8 +155,11 @@ if {$hold_short || $setup_short} {
     dict set layout [$net getName] [net_pins $net]
   }
 
-  # timing repair
+  # electrical and timing repair
   global_route -start_incremental
+  if {$design_short} {
+    repair_design
+  }
   if {$setup_short} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose {*}$eco_limits
@@ -146,10 +168,21 @@ if {$hold_short || $setup_short} {
   # The margin is below the route stage's, since every net but the new ones
   # is timed on extracted parasitics here.
   repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose {*}$eco_limits
+  # A cell that repair resized may now cover its neighbours, so it is
+  # legalised with the new ones.
+  set resized 0
+  foreach entry $locked {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  utl::info FLW 75 "eco: $resized routed cells were resized and are legalised again"
   detailed_placement
   check_placement -verbose
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus PLACED
   }
 
   # wires of changed nets
@@ -216,7 +249,7 @@ write_sdc -no_timestamp $build_dir/6_eco.sdc
 
 # timing on extracted parasitics
 # An untouched layout keeps the routed extraction.
-if {$hold_short || $setup_short} {
+if {$hold_short || $setup_short || $design_short} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/6_eco.spef
