@@ -30,3 +30,5 @@ signoff_01,gemv_front,signoff,3.8,0.0,3.0,0,0,4158,40713,make signoff from a cle
 signoff_01,gemv_slice,signoff,0.5,0.0,6.3,0,0,3994,33184,make signoff from a clean checkout; same layout as route_slice_04; SIGNOFF PASS (27 checks); mutants 29 of 30 and 17 of 20
 route_tile_02,gemv_tile,global route,-298.7,,-71.6,0,10719,,42728,spine along the strips and channels with 76 gate copies; latency 506.8 to 747.0 ps on global routes; first router round 56.5 min at 5 threads left 10719 markers; no GDS yet (signoff_01)
 route_tile_03,gemv_tile,route (trial),-234.1,-22558.8,-66.0,0,1066,,43907,rest of the route stage by hand from the global routes of signoff_01; two router rounds at 10 threads (10715 then 1066 markers); top's registers 471.0 to 708.8 ps at SS extracted; GDS made
+place_08,gemv_tile,place (trial),5.7,0.0,,0,,,35318,trial: place_density 0.40 in place of 0.55; channels 20.8% of their free area against 22.8%; 376 um2 of cells in the east reserve; not taken
+eco_tile_01,gemv_tile,eco (trial),,,-5.6,,16315,,,trial on route_tile_03: 98 slew buffers and 1906 hold buffers (hold -80.4 to -5.6 ps on estimates); first router round 1 h 54 min at 3 threads left 16315 markers; stopped; not taken
