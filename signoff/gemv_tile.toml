@@ -58,7 +58,7 @@ reason = "write, address and data stay stable while the synchronized request is 
 # flops become scan flops after the floorplan and the chains are stitched
 # after placement, so the netlists are compared in functional mode
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0, "u_front/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the tile's chains enter the partitions' scan inputs from its own last scan flops, and a partition reads those inputs only while scan_en is 1"
