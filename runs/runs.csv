@@ -32,3 +32,6 @@ route_tile_02,gemv_tile,global route,-298.7,,-71.6,0,10719,,42728,spine along th
 route_tile_03,gemv_tile,route (trial),-234.1,-22558.8,-66.0,0,1066,,43907,rest of the route stage by hand from the global routes of signoff_01; two router rounds at 10 threads (10715 then 1066 markers); top's registers 471.0 to 708.8 ps at SS extracted; GDS made
 place_08,gemv_tile,place (trial),5.7,0.0,,0,,,35318,trial: place_density 0.40 in place of 0.55; channels 20.8% of their free area against 22.8%; 376 um2 of cells in the east reserve; not taken
 eco_tile_01,gemv_tile,eco (trial),,,-5.6,,16315,,,trial on route_tile_03: 98 slew buffers and 1906 hold buffers (hold -80.4 to -5.6 ps on estimates); first router round 1 h 54 min at 3 threads left 16315 markers; stopped; not taken
+signoff_02,gemv_slice,signoff,0.5,0.0,6.3,0,0,3994,33184,make signoff in the clone of signoff_01; same layout; SIGNOFF PASS (27 checks)
+signoff_02,gemv_front,signoff,3.8,0.0,3.0,0,0,4158,40713,make signoff in the clone of signoff_01; same layout; SIGNOFF PASS (27 checks)
+signoff_02,gemv_tile,signoff,-232.1,-24060.0,-82.1,0,0,5463,35621,first tile GDS from make signoff; router 0 markers after five rounds at 12 threads; SIGNOFF FAIL: equiv rtl drc lvs (slices drawn off their places in the GDS; fixed) routing (stale row) record; pending slack clocks electrical ir
