@@ -8,19 +8,18 @@ of signed group sums. The tile is a top level (`gemv_tile`) with two hardened
 partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (`gemv_slice`, four instances), with 20 SRAMs in all.
 
-![placed tile](runs/route_tile_02.png)
+![routed tile](runs/signoff_02.png)
 
-*The tile as placed on the routed partitions' views, run route_tile_02. The
-routed slice and front end are in runs/route_slice_04.png and
-runs/route_front_02.png, which signoff_01 reproduced to the byte.*
+*The routed tile from `make signoff`, run signoff_02. The routed slice and
+front end are in runs/route_slice_04.png and runs/route_front_02.png, which
+signoff_01 reproduced to the byte and signoff_02 kept.*
 
-`make signoff` from a clean checkout (run signoff_01) rebuilt every level to
-GDS and ran the `signoff` command on each, with the project's own checks. Both
-partitions are signed off (`SIGNOFF PASS`), with the same layouts as their
-earlier runs route_front_02 and route_slice_04. The tile is not: its tree now runs on a spine along the strips and channels, and its route
-stage in that run was stopped in the detailed router's second round, so the
-tile has no GDS and no sign-off run from it yet.
-Its misses are listed in `signoff/pending` (see Status).
+`make signoff` rebuilt every level to GDS and ran the `signoff` command on
+each, with the project's own checks (runs signoff_02, and signoff_03 after the
+fixes that signoff_02 called for). Both partitions are signed off
+(`SIGNOFF PASS`). The tile is routed clean (0 router markers) but is not
+signed off: it misses setup, hold, clock skew, slew and VSS drop, which
+`signoff/pending` lists with their causes (see Status).
 
 ## Rows per slice
 
@@ -38,27 +37,27 @@ timing views, which are typical only, are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile no run from `make signoff`, a partial run on the trial layout fails slack, electrical, clocks, lvs, routing, ir and crossings (since fixed) | signoff_01, route_tile_03 |
-| Core clock, setup at SS | 909 ps | front end +3.8 ps, slice +0.5 ps (signoff_01); tile -234.1 ps (trial layout, sign-off) | signoff_01, route_tile_03 |
-| Hold at FF | 0 ps or more | front end +3.0 ps, slice +6.3 ps (signoff_01); tile -66.0 ps (trial layout, sign-off) | signoff_01, route_tile_03 |
-| Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_01 |
-| Bench on RTL | every run passes | 12 of 12 (`tb/run.sh`); bench check 15 of 15 items in each partition's run | signoff_01 |
-| Gate-level bench | every run passes | 24 of 24 items on each partition's netlists; tile not run | signoff_01 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 17 of 20, front end 29 of 30 and 20 of 20, tile's draw 27 of 30 and 16 of 20 (`signoff --only bench,mutants` on the tile) | signoff_01, runs/bench_mutants.rst |
-| Coverage | 90% of lines and branches | slice 100% and 100%, front end 100% and 99.7% | signoff_01 |
-| Utilization, slice | 46% | 46.07% placed, 48.28% routed (a miss, see doc/plan.rst, Die area) | signoff_01 |
-| Utilization, front end | 53% | 52.38% placed, 52.95% routed | signoff_01 |
+| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile FAIL, 23 checks passed; lvs fails (one short), and slack, clocks, electrical, ir and record are pending | signoff_02, signoff_03 |
+| Core clock, setup at SS | 909 ps | front end +3.8 ps, slice +0.5 ps, tile -232.1 ps (520 endpoints; the adder tree and the weight stream across lanes) | signoff_02 |
+| Hold at FF | 0 ps or more | front end +3.0 ps, slice +6.3 ps, tile -63.6 ps (-82.1 ps at SS) | signoff_02 |
+| Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_02 |
+| Bench on RTL | every run passes | 12 of 12 (`tb/run.sh`); the bench check passes in every level's run | signoff_02 |
+| Gate-level bench | every run passes | 24 of 24 items on each level (synthesized and final netlists) | signoff_02 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 17 of 20, front end 29 of 30 and 20 of 20, tile 27 of 30 and 16 of 20 | signoff_02, runs/bench_mutants.rst |
+| Coverage | 90% of lines and branches | slice 100% and 100%, front end 100% and 99.7%, tile 100% and 99.8% | signoff_02 |
+| Utilization, slice | 46% | 46.07% placed, 48.28% routed (a miss, see doc/plan.rst, Die area) | signoff_02 |
+| Utilization, front end | 53% | 52.38% placed, 52.95% routed | signoff_02 |
 | Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | cts_tile_02 (floorplan check) |
 | Channels between partitions | 12 um at most | 12 um | cts_tile_02 (floorplan check) |
-| SLVT share per level | 35% at most | 0% at every level (partitions' final databases, the tile's tree database) | tests/slvt_share.py on the databases of signoff_01 |
+| SLVT share per level | 35% at most | 0% at every level (final databases) | tests/slvt_share.py in signoff_02 |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,304 / 34,031 / 24,318 synthesized | synthesis |
-| Insertion delay, flat | 595 ps at most | 660.2 ps at SS over 23,659 registers, flat on the trial layout (top 506.4 to 660.2 ps, partitions 576.3 to 633.7 ps) | route_tile_03 (tests/flat_timing.sh) |
-| Skew, flat | 100 ps at most | 153.8 ps at SS, 114.1 ps at FF, flat on the trial layout | route_tile_03 (tests/flat_timing.sh) |
-| Static IR drop per rail | 3% (1.5% per level) | slice 0.81%, front end 0.48% (signoff_01); tile's trial layout VSS 12.8% beside a VSS short; the sum not run | signoff_01, route_tile_03 |
-| DRC, LVS | clean | slice and front end pass (signoff_01); tile's trial layout has 1,066 router markers and 34 shorts in lvs, DRC deck not run | signoff_01, route_tile_03 |
-| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_01); tile 12 of 12 on its tree netlist (tests/scan/run.py on the tree database of signoff_01) | signoff_01 |
-| Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py on the frozen RTL |
-| Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW (signoff_01), tile 197.0 mW with the partitions (trial layout) (estimates, typical-only SRAM views) | signoff_01, route_tile_03 |
+| Insertion delay, flat | 595 ps at most | 656.9 ps at SS over 23,659 registers (top 502.0 to 656.9 ps, partitions 576.0 to 633.5 ps); 433.3 ps at FF | signoff_03 (tests/flat_timing.sh) |
+| Skew, flat | 100 ps at most | 155.0 ps at SS, 110.8 ps at FF | signoff_03 (tests/flat_timing.sh) |
+| Static IR drop per rail | 3% (1.5% per level) | slice 0.81%, front end 0.48%, tile VDD 1.26% and VSS 12.8% (the top row of the south strip under the front end); summed VDD 2.08%, VSS 13.54% (a miss) | signoff_02 (tests/ir_sum.py) |
+| DRC, LVS | clean | slice and front end pass; tile: DRC deck passes (219 of 1,092 windows), routing 0 violations, lvs 1 short (tb_factor[31], [63], [95], [127], tied together inside the front end) | signoff_02, signoff_03 |
+| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, tile 12 of 12 (with the partitions' netlists) | tests/scan/run.py in signoff_02 |
+| Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py in signoff_02 |
+| Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW, tile 197.0 mW with the partitions (estimates, typical-only SRAM views) | signoff_02 |
 
 ## Using it
 
@@ -78,7 +77,11 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `signoff run signoff/gemv_tile.toml` | Sign-off of the tile (partitions: `signoff/gemv_slice.toml`, `signoff/gemv_front.toml`) |
 
 Make a `build/` link to a folder outside the checkout before a long run. Every
-stage is redone only when the content of its inputs changes.
+stage is redone only when the content of its inputs changes. `THREADS` (8 by
+default) sets the stages' thread count and enters their digests; the tile's
+detailed router always runs at 12 threads. A level's sign-off run takes
+`SIGNOFF_THREADS_<level>` threads where that is set. The runs of record used
+`make -j4 THREADS=5 SIGNOFF_THREADS_gemv_tile=12 signoff` (runs/signoff_02.rst).
 
 ## Layout of the repository
 
@@ -97,36 +100,42 @@ stage is redone only when the content of its inputs changes.
 ## Status
 
 Closed: specification, model, RTL of every unit, testbench (12 runs, all
-passing on RTL and on both partitions' netlists), mutants and coverage above
-their bars (coverage also runs in CI), constraints by mode, every level
-synthesized and placed at 909 ps, and both partitions routed to GDS with their
-views and signed off from `make signoff` on a clean checkout (run signoff_01,
-figures in `runs/signoff.csv`).
+passing on RTL and on every level's netlists), mutants and coverage above
+their bars (coverage also runs in CI), constraints by mode, and every level
+routed to GDS and run through the `signoff` command and the project's own
+checks from `make signoff` (runs signoff_02 and signoff_03). Both partitions
+are signed off, with their figures in `runs/signoff.csv`.
 
 The RTL is frozen at the tag `rtl-freeze`. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The tile's
 tree is mended in the flow, not in its gating RTL.
 
-Open, with the runs that show them:
+Open, with the runs that show them (each tile miss is a row of
+`signoff/pending`):
 
-- The tile has no GDS and no sign-off run from `make signoff` yet. In
-  signoff_01 its detailed router's first round took 56.5 minutes at 5 threads
-  and left 10,719 markers in the crowded strips and channels, and the run was
-  stopped in its second round (runs/signoff_01.rst). A trial routed the rest
-  by hand from the same global routes at 10 threads (run route_tile_03, two
-  rounds, 1,066 markers) and made a GDS. A partial sign-off run on it fails
-  slack, electrical, clocks, lvs, routing and ir, which `signoff/pending`
-  lists; the function
-  checks, the proofs and the DRC deck were left out. Flat timing on it reads
-  660.2 ps of insertion delay and 153.8 ps of skew at SS, setup -302.2 ps at
-  SS and hold -66.0 ps at FF. The summed IR drop has not run.
-- The tile's tree (runs/route_tile_02) hangs the top's registers on a spine
-  along the strips and channels. On global routes its registers come in at
-  506.8 to 747.0 ps at SS (595 allowed, 240 ps of spread against 100), setup
-  reads -298.7 ps (the adder tree and the weight stream cross between lanes)
-  and hold at FF -71.6 ps. The tree of cts_tile_02 had read 472.5 to
-  1,589.0 ps there, since global routes took its upper levels round the
-  partitions (runs/route_tile_01).
+- Tile timing (signoff_02): setup -232.1 ps at SS on 520 endpoints, where the
+  adder tree and the weight stream cross between the lanes, and hold
+  -63.6 ps at FF. The top's registers spread over about 240 ps on the spine
+  tree (runs/route_tile_02), and port register skew is 101.8 ps against
+  45.5 ps. Flat timing across the hierarchy (signoff_03) reads 656.9 ps of insertion delay and 155.0 ps of skew at SS against 595 and 100, setup -302.4 ps at SS into u_slice1's weight registers, and hold -82.1 ps at SS; its annotation check fails on 3 drivers without parasitics. An ECO on the routed tile mends hold on estimates but
+  does not converge in the router (runs/eco_tile_01.rst), so the tree and
+  the channels must be mended before routing.
+- Tile slews: 379 pins over the 320 ps limit at SS, on long nets through the
+  channels.
+- Tile VSS drop: 12.8% against 1.5% (summed 13.5% against 3%), in the top row
+  of the south strip under the front end, whose rail the grid reaches only at
+  the channels. VDD passes (1.26%, summed 2.08%).
+- Tile lvs (signoff_03): one short. The front end ties its four constant
+  tb_factor[31] outputs, one for each slice, to one TIELOx1, so the trace at
+  the tile joins four top nets. The front end needs a tie cell for each port,
+  which takes a new front-end layout. signoff_02 had also found the three
+  turned slices drawn off their places in the GDS; flow/stream.py now places
+  them, and the DRC deck and routing checks pass (signoff_03).
+- The tile's figures are not yet recorded in `runs/signoff.csv`, which takes a
+  run with `--record`.
+- The tile's router takes 2 hours 8 minutes at 12 threads (five rounds). The
+  crowding it meets is the wires through the 12 um channels, not the cells in
+  them (runs/place_08.rst).
 - The routed slice is 2.3 points over its 46% utilization (48.28%), which the
   floorplan check reports on its final database and `signoff/pending` lists
   (doc/plan.rst, Die area).
