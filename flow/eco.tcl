@@ -28,18 +28,48 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The routed constraints already carry the propagated clock and the port
-# budgets against the built tree, so the flow SDC is not read again.
-read_sdc $route_sdc
+# port budgets on the extracted layout
+# Sign-off sources the level's SDC on extracted parasitics, and its
+# at_mean_arrival then names the register nearest the mean arrival on them.
+# The route stage chose its reference before its parasitics were estimated, so
+# the front end's outputs read 11 ps of slack more in the flow than in sign-off
+# (run route_front_03). The ECO therefore reads the extracted parasitics first
+# and the level's SDC after them, so that it repairs against the reference that
+# sign-off takes. A level may keep the route stage's constraints instead
+# (eco_port_reference route).
+if {![info exists eco_port_reference]} {
+  set eco_port_reference extracted
+}
+if {$eco_port_reference eq "extracted"} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $route_spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+} elseif {$eco_port_reference eq "route"} {
+  read_sdc $route_sdc
+} else {
+  utl::error FLW 75 "eco: eco_port_reference is $eco_port_reference, not extracted or route"
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# A level may let the ECO size cells that the flow otherwise bars
+# (eco_sizable_cells), such as stronger scan flops on an output path.
+if {[info exists eco_sizable_cells]} {
+  unset_dont_use $eco_sizable_cells
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set top_layer [lindex [split $signal_layers -] end]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_layer 0.15
 
-foreach corner {SS FF} {
-  read_spef -corner $corner $route_spef
+if {$eco_port_reference eq "route"} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $route_spef
+  }
+}
+foreach name [array names ::clock_arrival::chosen] {
+  utl::info FLW 76 "eco: port budgets count from [lindex [split $name ,] 1]"
 }
 
 # timing by corner
@@ -161,6 +191,13 @@ if {$hold_short || $setup_short || $design_short} {
   }
 
   # electrical and timing repair
+  # The repairs' buffering builds its trees from global routes, which a session
+  # that starts from the routed database lacks, and stopped on RSZ-0074 with a
+  # net's route reaching one pin of two. A level may route every net globally
+  # first (eco_global_route 1). The detailed wires stay as they are.
+  if {[info exists eco_global_route] && $eco_global_route} {
+    global_route -congestion_iterations 30 -allow_congestion
+  }
   global_route -start_incremental
   if {$design_short} {
     repair_design

@@ -22,7 +22,15 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
+# port reference
+# A level may take its port budgets from the register nearest the mean arrival
+# on global routes (route_port_reference global), as sign-off takes it on the
+# extracted layout. Its constraints are then read twice, first without the
+# tree, since OpenSTA can't replace an input delay that has a reference pin.
+if {![info exists route_port_reference]} {
+  set route_port_reference tree
+}
+set ::clock_tree_built [expr {$route_port_reference ne "global"}]
 read_sdc $::env(SDC_FILE)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -103,6 +111,13 @@ set route_log [utl::teeStringEnd]
 set overflow -1
 regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow
 estimate_parasitics -global_routing
+if {$route_port_reference eq "global"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  foreach name [array names ::clock_arrival::chosen] {
+    utl::info FLW 77 "route: port budgets count from [lindex [split $name ,] 1]"
+  }
+}
 
 # electrical and timing repair on global routes
 # A level may leave these repairs out (route_grt_repair 0) and repair on

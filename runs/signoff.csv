@@ -21,7 +21,7 @@ gemv_slice,exceptions,2
 gemv_slice,hold_slack_ns,0.00588
 gemv_slice,period_ns,0.909
 gemv_slice,power_mw,33.7345
-gemv_slice,setup_slack_ns,0.002023
+gemv_slice,setup_slack_ns,0.002022
 gemv_slice,synth_cells,28305
 gemv_slice,timed_endpoints,14650
-gemv_slice,wire_length_um,138920
+gemv_slice,wire_length_um,138919
