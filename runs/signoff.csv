@@ -1,17 +1,17 @@
 name,figure,value
 gemv_front,bench_cycles_per_block,256
-gemv_front,cell_area_um2,4158.45
+gemv_front,cell_area_um2,4182.38
 gemv_front,core_area_um2,18729.2
 gemv_front,die_area_um2,19405.2
 gemv_front,excepted_endpoints,0
 gemv_front,exceptions,2
-gemv_front,hold_slack_ns,0.002959
+gemv_front,hold_slack_ns,0.006717
 gemv_front,period_ns,0.909
-gemv_front,power_mw,36.7723
-gemv_front,setup_slack_ns,0.00377
-gemv_front,synth_cells,34031
+gemv_front,power_mw,36.8132
+gemv_front,setup_slack_ns,0.002295
+gemv_front,synth_cells,34036
 gemv_front,timed_endpoints,13314
-gemv_front,wire_length_um,193900
+gemv_front,wire_length_um,194793
 gemv_slice,bench_cycles_per_block,256
 gemv_slice,cell_area_um2,3902.95
 gemv_slice,core_area_um2,12859.3

@@ -37,16 +37,16 @@ timing views, which are typical only, are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end PASS, slice PASS; tile FAIL, 23 checks passed; lvs fails (one short), and slack, clocks, electrical, ir and record are pending | signoff_02, signoff_03 |
-| Core clock, setup at SS | 909 ps | front end +3.8 ps, slice +0.5 ps, tile -232.1 ps (520 endpoints; the adder tree and the weight stream across lanes) | signoff_02 |
-| Hold at FF | 0 ps or more | front end +3.0 ps, slice +6.3 ps, tile -63.6 ps (-82.1 ps at SS) | signoff_02 |
+| Sign-off | `SIGNOFF PASS` at every level | front end PASS (27 checks), slice PASS (27 checks); tile FAIL, 23 checks passed; lvs fails (one short), and slack, clocks, electrical, ir and record are pending | front_08, slice_06 (runs/route_front_04.rst); tile signoff_02, signoff_03 |
+| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +2.0 ps, tile -232.1 ps (520 endpoints; the adder tree and the weight stream across lanes) | front_08, slice_06; tile signoff_02 |
+| Hold at FF | 0 ps or more | front end +6.7 ps, slice +5.9 ps, tile -63.6 ps (-82.1 ps at SS) | front_08, slice_06; tile signoff_02 |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_02 |
 | Bench on RTL | every run passes | 12 of 12 (`tb/run.sh`); the bench check passes in every level's run | signoff_02 |
 | Gate-level bench | every run passes | 24 of 24 items on each level (synthesized and final netlists) | signoff_02 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 17 of 20, front end 29 of 30 and 20 of 20, tile 27 of 30 and 16 of 20 | signoff_02, runs/bench_mutants.rst |
 | Coverage | 90% of lines and branches | slice 100% and 100%, front end 100% and 99.7%, tile 100% and 99.8% | signoff_02 |
-| Utilization, slice | 46% | 46.10% placed, 47.57% routed (a miss, see runs/route_slice_05.rst) | route_slice_05 |
-| Utilization, front end | 53% | 52.38% placed, 52.95% routed | signoff_02 |
+| Utilization, slice | 46% | 46.10% placed, 47.57% routed (a miss, see runs/route_slice_05.rst) | slice_06 |
+| Utilization, front end | 53% | 52.41% placed, 53.08% routed | front_08 |
 | Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | cts_tile_02 (floorplan check) |
 | Channels between partitions | 12 um at most | 12 um | cts_tile_02 (floorplan check) |
 | SLVT share per level | 35% at most | 0% at every level (final databases) | tests/slvt_share.py in signoff_02 |
@@ -120,12 +120,15 @@ Since signoff_03, and not yet in a full `make signoff` run:
 
 - The front end gives each constant output port a tie cell of its own, and
   the floorplan check fails any two ports on one net, which it was seen to do
-  on a bad input. Re-hardened so, the front end fails sign-off on slack alone:
-  five outputs miss by up to 9.5 ps (runs/route_front_03), so it is not signed
-  off at this commit.
+  on a bad input. Its route stage and ECO now count port budgets from the
+  register that sign-off's `at_mean_arrival` names on routed parasitics, and
+  its ECO may size scan flops. Re-hardened so, it is signed off: SIGNOFF PASS
+  with `--record`, setup +2.3 ps, hold +6.7 ps at FF (runs/route_front_04,
+  sign-off run front_08).
 - The slice stitches its chains bank by bank and repairs hold with delay
-  cells first: 1,004 hold cells where it had 2,701, 47.57% routed, SIGNOFF
-  PASS with `--record` (runs/route_slice_05).
+  cells first: 1,004 hold cells where it had 2,701, 47.57% routed
+  (runs/route_slice_05). Rebuilt on a new machine it repeats that layout, and
+  signs off again with `--record` (slice_06, in runs/route_front_04.rst).
 - The tile blocks the rows beside the one VSS rail stretch that the grid
   leaves without strap vias (the cause of the 12.8% drop), keeps the narrow
   reserve empty, buffers long nets at placement with a slew margin, routes
