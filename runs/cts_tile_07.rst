@@ -18,7 +18,8 @@ Placement
 
 Placement's global-route estimate read 48 overflows, where cts_tile_06 read
 598 on the same netlist and floorplan at 8 threads, and cts_tile_05 read 39.
-The placement picture matches that of cts_tile_06. The 598 was therefore no
+The placement picture (cts_tile_07.png, drawn smaller) matches that of
+cts_tile_06. The 598 was therefore no
 new blockage in the partitions' abstracts, whose obstructions cover exactly
 their outlines on M1 to M6. The remaining overflow lies at the east end of the
 middle channel between ``u_slice0`` and ``u_slice2`` (x 136 to 139 um, y 123
