@@ -48,3 +48,4 @@ cts_tile_04,gemv_tile,cts,,,,,,,,trunk and spine nets at double width; rail stre
 route_slice_06,gemv_slice,route,18.5,0.0,11.1,0,0,,31522,route_slice_05 rebuilt at 4 threads on a new machine; the ECO reads 2.1 ps setup and 5.4 ps hold at FF on the sign-off port reference and repairs nothing; SIGNOFF PASS with --record (setup +2.0 ps; hold +5.9 ps at FF; 47.57%)
 route_front_04,gemv_front,route,-13.4,-20.2,5.3,0,0,,40988,route stage takes its port reference on global routes; ECO re-reads the SDC on extracted parasitics (-14.2 ps) and sizes gates and scan flops to +3.5 ps; SIGNOFF PASS with --record (front_08: setup +2.3 ps; hold +6.7 ps at FF; 53.08% routed)
 cts_tile_07,gemv_tile,cts,-109.9,-1421.2,6.6,48,,,44878,trial at 6 threads on the slice of route_slice_06 and the front end's route-stage views; placement overflow estimate 48 (598 in cts_tile_06); FF hold -19.9 ps; register latency 405.7 to 681.8 ps; every setup miss at a clock-gate enable; 60 um spine stops tried: latest stop 505.1 ps against 480.1 (rejected)
+route_tile_04,gemv_tile,global route,,,,,,,,route stage on the tree of cts_tile_07; global route stopped after 100 min in its third round of 30 iterations (double-width rule dropped from two spine nets); without the rule on any net a separate global route ended with 1425 overflows at the middle channel's ends; no detailed route

@@ -134,8 +134,11 @@ Since signoff_03, and not yet in a full `make signoff` run:
   reserve empty, buffers long nets at placement with a slew margin, routes
   its spine at double width, and balances its clock branches, which closed
   the top's spread from 150 to 80 ps at the tree stage (runs/cts_tile_04,
-  runs/cts_tile_05). It has been taken to global route only, on the front
-  end's new views and the slice of signoff_03.
+  runs/cts_tile_05). On the re-hardened partitions it reaches the tree stage
+  with setup -109.9 ps, every miss at a clock-gate enable (runs/cts_tile_07),
+  and its global route does not finish while every spine and trunk net keeps
+  the double-width rule (runs/route_tile_04). No routed tile stands on the
+  current partitions.
 - The narrow revision is built by `make narrow` from the base's placed tile
   and reaches global route with no overflow (runs/narrow_01). `make views`
   writes the hand-off views of every level (runs/views_01), described in
@@ -150,9 +153,10 @@ Open, with the runs that show them (each tile miss is a row of
   656.9 ps of insertion delay and 155.0 ps of skew at SS against 595 and 100,
   setup -302.4 ps at SS into u_slice1's weight registers, and hold -82.1 ps at
   SS. Its annotation check fails on 3 drivers without parasitics. At the tree
-  stage of cts_tile_05 the tile's registers span 595 to 691 ps on placement
-  parasitics, so the insertion limit still needs a faster spine
-  (doc/plan.rst, Clock distribution).
+  stage of cts_tile_07 the tile's registers span 405.7 to 681.8 ps on
+  placement parasitics, so the insertion limit still needs a faster spine
+  (doc/plan.rst, Clock distribution). Stops every 60 um made it slower
+  (runs/cts_tile_07).
 - Tile slews (379 pins over 320 ps at SS), VSS drop (12.8% against 1.5%) and
   the lvs short (tb_factor[31] tied inside the front end): their causes are
   mended in the flow, and wait for the next routed tile.
