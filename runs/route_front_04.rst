@@ -121,4 +121,5 @@ repeats route_slice_05 line for line, and its ECO repairs nothing::
     SIGNOFF PASS gemv_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures (setup +2.0 ps at SS, hold +5.9 ps at FF, 47.57%) were written
-to runs/signoff.csv by ``--record`` (slice_06).
+to runs/signoff.csv by ``--record`` (slice_06). Its routed picture is
+route_slice_06.png.

@@ -19,8 +19,9 @@ rest::
 Each round ran its 30 extra iterations without removing the overflow, then
 dropped the double width and spacing of one spine net and began again. The
 first round took 30 minutes and the later ones longer, and the third was at
-its ninth iteration when the run was stopped, so no congestion report and no
-timing on global routes were written. The double-width rule has been on the
+its ninth iteration when the run was stopped, so no congestion report, no
+timing on global routes and no picture were written. The placement picture of
+the same tile is cts_tile_07.png. The double-width rule has been on the
 trunk's and the spine's 259 nets since cts_tile_04, and no tile global route
 has finished since then (cts_tile_05's was lost with its machine and
 cts_tile_06's did not finish). The route stage of the tile did not reach detailed routing.
