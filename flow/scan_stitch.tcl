@@ -418,7 +418,12 @@ if {$level eq "gemv_tile"} {
   set box [[lindex [[$block findBTerm "scan_out\[10\]"] getBPins] 0] getBBox]
   lappend keys [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set order [lsort -real -indices $keys]
-  set strips [serpentine $clk_flops [lmap index $order {lindex $prefixes $index}]]
+  set strip_lengths [lmap index $order {lindex $prefixes $index}]
+  if {[info exists scan_by_bank] && $scan_by_bank} {
+    set strips [bank_chains $clk_flops $strip_lengths]
+  } else {
+    set strips [serpentine $clk_flops $strip_lengths]
+  }
   set prefix_chains [lrepeat 11 {}]
   foreach index $order strip $strips {
     lset prefix_chains $index [keep_off_end $strip]

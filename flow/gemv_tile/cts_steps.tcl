@@ -1,5 +1,14 @@
 # Tile clock tree steps, sourced by the tree stage (flow/cts.tcl).
 
+# scan order and hold repair
+# The tree stage of cts_tile_07 left 6,755 hold buffers in the top, most of
+# them in the west strip and the channels: 2,800 on scan links, 1,424 of them
+# into the result FIFO's banks, and 3,270 on input bits, about three BUFx2 a
+# bit. As in the slice (route_slice_04 to route_slice_05), the chains run bank
+# by bank and hold is repaired with delay cells first.
+set scan_by_bank 1
+set hold_cells {HB*xp67_ASAP7_75t_R}
+
 # partition clock trunk
 proc place_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -17,13 +26,15 @@ proc place_clock_buffer {name master input x y} {
 # trunk wires
 # The spine and the partition trunk run 100 um and more between buffers, where
 # a minimum-width wire on M4 or M5 cost up to 50 ps a stop (signoff_02). Their
-# nets take double width and spacing.
+# nets took double width and spacing on M4 to M7, and no global route of the
+# tile finished with that rule, since each round of the router dropped it from
+# one more net and began again (route_tile_04). The rule now holds on M6 and
+# M7 only, where the channels have room (16% and 4% of their tracks in use).
 proc trunk_rule {net} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_trunk]
   if {$rule eq "NULL"} {
-    create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-      -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+    create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
     set rule [$block findNonDefaultRule clock_trunk]
   }
   $net setNonDefaultRule $rule
