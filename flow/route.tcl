@@ -96,11 +96,15 @@ proc save_picture {name} {
 }
 
 # layer adjustments
-# M2 carries most pin access, so it keeps the most room.
+# M2 carries most pin access, so it keeps the most room. A level may give its
+# own in route_layer_adjustments (layers and value in turn), with its reason.
 set top_layer [lindex [split $signal_layers -] end]
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+if {![info exists route_layer_adjustments]} {
+  set route_layer_adjustments [list M2 0.5 M3 0.3 M4-$top_layer 0.15]
+}
+foreach {layers value} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $value
+}
 
 # global route
 pin_access
@@ -171,8 +175,9 @@ dict set global_figures overflow $overflow
 
 # Detailed routing starts only on a clean global route with timing nearly met,
 # since the router does not mend either. The global route is kept for diagnosis.
-# A level may set its own bars in route_setup_floor and route_hold_floor, with
-# its reason. ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR lower them for a trial
+# A level may set its own bars in route_setup_floor and route_hold_floor, and
+# a bound on the overflow that the router is left (route_overflow_limit), each
+# with its reason. ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR lower them for a trial
 # route of a level whose misses are known, and are left out of the stage digest.
 if {![info exists route_setup_floor]} {
   set route_setup_floor -25.0
@@ -180,10 +185,13 @@ if {![info exists route_setup_floor]} {
 if {![info exists route_hold_floor]} {
   set route_hold_floor -5.0
 }
+if {![info exists route_overflow_limit]} {
+  set route_overflow_limit 0
+}
 set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : $route_setup_floor}]
 set hold_floor [expr {[info exists ::env(ROUTE_HOLD_FLOOR)] ? $::env(ROUTE_HOLD_FLOOR) : $route_hold_floor}]
 write_db $build_dir/6_grt.odb
-if {$overflow != 0 || [dict get $global_figures wns_SS_ps] < $floor || [dict get $global_figures hold_FF_ps] < $hold_floor} {
+if {$overflow < 0 || $overflow > $route_overflow_limit || [dict get $global_figures wns_SS_ps] < $floor || [dict get $global_figures hold_FF_ps] < $hold_floor} {
   save_picture 6_grt
   utl::error FLW 60 [format "global route not ready: overflow %d, setup SS %.1f ps, hold FF %.1f ps" \
     $overflow [dict get $global_figures wns_SS_ps] [dict get $global_figures hold_FF_ps]]

@@ -26,19 +26,11 @@ proc place_clock_buffer {name master input x y} {
 # trunk wires
 # The spine and the partition trunk run 100 um and more between buffers, where
 # a minimum-width wire on M4 or M5 cost up to 50 ps a stop (signoff_02). Their
-# nets took double width and spacing on M4 to M7, and no global route of the
-# tile finished with that rule, since each round of the router dropped it from
-# one more net and began again (route_tile_04). The rule now holds on M6 and
-# M7 only, where the channels have room (16% and 4% of their tracks in use).
-proc trunk_rule {net} {
-  set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clock_trunk]
-  if {$rule eq "NULL"} {
-    create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
-    set rule [$block findNonDefaultRule clock_trunk]
-  }
-  $net setNonDefaultRule $rule
-}
+# nets took double width and spacing, and no global route of the tile finished
+# with that rule: the router's overflow rounds end by dropping the rule from
+# one net and beginning again, which took over 30 minutes a round on M4 to M7
+# (route_tile_04) and on M6 and M7 alone (route_tile_05). The trunk nets take
+# the default rule, and their wire delay is read on the routed tile.
 
 # Buffers stand at most trunk_spacing apart along the Manhattan path through
 # the points given, and one at its end.
@@ -55,7 +47,6 @@ proc clock_trunk {prefix input points} {
       set at_x [expr {$x + ($next_x - $x) * $step / double($steps)}]
       set at_y [expr {$y + ($next_y - $y) * $step / double($steps)}]
       set net [place_clock_buffer ${prefix}_$index BUFx16f_ASAP7_75t_L $net $at_x $at_y]
-      trunk_rule $net
       incr index
     }
     set x $next_x
@@ -283,7 +274,6 @@ proc spine_line {prefix input points} {
       set at_y [expr {$y + ($next_y - $y) * $step / double($steps)}]
       set name ${prefix}_$index
       set net [place_clock_buffer $name BUFx16f_ASAP7_75t_L $net $at_x $at_y]
-      trunk_rule $net
       lappend spine_stops [list $net $at_x $at_y $name]
       incr index
     }

@@ -1,5 +1,20 @@
 # Tile route steps, sourced by the route stage (flow/route.tcl).
 
+# layer adjustments
+# With M2 at 0.5 and M3 at 0.3, as the partitions take them, the tile's tree
+# routed globally to 1,425 overflows (route_tile_04, without the trunk rule).
+# On the same database M2 at 0.35 and M3 at 0.25 left 74, and 0.25 on every
+# layer 148: the top's cells stand in strips and channels at about a fifth of
+# their area, so M2 gives up less room to pin access than in the partitions.
+set route_layer_adjustments {M2 0.35 M3 0.25 M4-M7 0.15}
+
+# overflow bound
+# What those 74 left lay in one place, where the activation bus to the front
+# end's west pins leaves the middle channel beside the adder tree's logic.
+# The detailed router is given up to 100 such overflows to resolve; whatever it
+# leaves is read in its markers and at sign-off.
+set route_overflow_limit 100
+
 # repairs on global routes
 # Global routes take the top's nets round the partitions and through the
 # channels, and read slews of up to 2.3 ns on nets that placement had short.
