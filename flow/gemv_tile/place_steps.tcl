@@ -83,6 +83,40 @@ proc place_before {} {
     puts "rails: $blocked stretches without strap vias blocked"
   }
   block_reserve
+  block_junctions
+}
+
+# bus junctions
+# The activation bus leaves the middle channel for the front end's west pins,
+# and the forward bus leaves the front end's east pins for the middle channel.
+# Placement put the adder tree's logic at the west junction, where global
+# routing then overflowed horizontally on the bus (runs/route_tile_05). No
+# cell stands in the last junction_reach of the middle channel on either side
+# or in the crossing of the vertical channel, so that the buses keep its tracks.
+set junction_reach 24.0
+proc block_junctions {} {
+  global junction_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach name {u_slice0 u_slice1 u_slice2 u_front} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 79 "junction blockages: partition $name is missing"
+    }
+    dict set boxes $name [$inst getBBox]
+  }
+  set low [[dict get $boxes u_slice2] yMax]
+  set high [[dict get $boxes u_slice0] yMin]
+  set reach [expr {round($junction_reach * $dbu)}]
+  set west [list [expr {[[dict get $boxes u_slice0] xMax] - $reach}] [[dict get $boxes u_front] xMin]]
+  set east [list [[dict get $boxes u_front] xMax] [expr {[[dict get $boxes u_slice1] xMin] + $reach}]]
+  foreach span [list $west $east] {
+    lassign $span left right
+    block_rows $left $low $right $high
+    puts [format "junction: cells kept out of %.1f %.1f to %.1f %.1f um" [expr {$left / double($dbu)}] \
+      [expr {$low / double($dbu)}] [expr {$right / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
 }
 
 # narrow reserve
@@ -130,4 +164,42 @@ proc block_reserve {} {
     }
   }
   puts [format "reserve: rows east of %.3f um blocked in %d pieces" [expr {$edge / double($dbu)}] $count]
+}
+
+# blockages row by row over an area, less the taps and end caps in it
+proc block_rows {left low right high} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $low && [$box yMin] < $high} {
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low || [$box yMax] > $high || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set row_low [$box yMin]
+    set start [expr {max($left, [$box xMin])}]
+    set stop [expr {min($right, [$box xMax])}]
+    set cells [expr {[dict exists $fixed $row_low] ? [dict get $fixed $row_low] : {}}]
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell cell_left cell_right
+      if {$cell_left > $start} {
+        odb::dbBlockage_create $block $start $row_low [expr {min($cell_left, $stop)}] [$box yMax]
+        incr count
+      }
+      set start [expr {max($start, $cell_right)}]
+    }
+    if {$stop > $start} {
+      odb::dbBlockage_create $block $start $row_low $stop [$box yMax]
+      incr count
+    }
+  }
+  return $count
 }
