@@ -211,3 +211,95 @@ follow. Where a finding is still open, its column says so.
      - Both figures now cite run cts_tile_04. The delay a stop at double width
        is read on the next routed tile.
      - open: next routed tile
+
+Bus junctions, trunk rule and scan order
+----------------------------------------
+
+The changed subsections of the plan (Scan and clock gating, Regions of the
+top, Clock distribution) were read against the requirements by one reviewer
+who had no part in them and was given only the requirements and those
+subsections with their changes. The reading came after the trial runs that
+led to the changes (route_tile_05, route_tile_06), not before them. Findings
+D9 to D16 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D9
+     - The front end's own tree spans 190 to 286 ps at SS, 96 of the 100 ps
+       of skew that the tile allows over every register. A faster spine does
+       nothing for that spread.
+     - high
+     - A spread budget for each partition's tree and a segment budget that
+       sums to 595 ps of insertion and 100 ps of skew, then a front end
+       re-hardened to it.
+     - open: insertion and skew stay in signoff/pending
+   * - D10
+     - Dropping the trunk's rule removes the only step aimed at the 62 to
+       96 ps of insertion over the limit. At about 25 ps a stop and five stops
+       to the farthest tap, a balanced trunk saves at most about 125 ps less
+       its own repeaters, a thin margin that no run shows.
+     - high
+     - A balanced trunk tried at the tree stage and on a routed tile; until
+       one meets the limit, insertion stays pending with its figure.
+     - open: no balanced-trunk run
+   * - D11
+     - The rule was given up on runs whose global routes overflowed, and the
+       router drops it only in its overflow rounds. route_tile_06 has no
+       overflow but ran without the rule, so the rule was not tried where the
+       crossings are clear.
+     - medium
+     - The plan states the rule of every run that it cites. The rule on M6
+       and M7 is to be tried again on the placement of route_tile_06, or the
+       trunk routed first as fixed wires.
+     - open: no run with the rule on the blocked placement
+   * - D12
+     - At default spacing the trunk and spine run beside the partial buses
+       in the vertical channels and beside the buses at the crossings, and
+       no run reports clock slew or coupling under the default rule.
+     - low
+     - Clock slew read on the next routed tile, and a spacing-only rule
+       considered if it misses.
+     - open: next routed tile
+   * - D13
+     - The crossing blocks keep out every cell, clock and repair buffers
+       included, while the partitions' clock pins and the spine's middle
+       stops lie beside them. The plan does not say where those buffers go.
+     - medium
+     - Buffers placed by the tree stage inside a block are moved out by
+       legalization; the added wire is to enter the segment budget.
+     - open: the tree stage of route_tile_06 reads 478.7 ps to the latest
+       stop (480.1 ps without the blocks)
+   * - D14
+     - The blocks push the adder tree's logic elsewhere, and a south-strip
+       region for it once cost 90 ps, but only overflow was quoted for the
+       blocked placement.
+     - medium
+     - The plan and run records give setup, hold and latency for both
+       placements.
+     - route_tile_05 (setup -116.7 ps against -97.3 ps at the tree stage,
+       latency up to 728.5 against 666.9 ps)
+   * - D15
+     - The top's gates are copied once for each spine stop at the tree stage,
+       after the chains are stitched, so a bank split among copies still
+       links through gates with different clocks. A link from one bank's end
+       to the next bank's start can also cross a whole slice.
+     - medium
+     - Stitch after the gate copies with each copy as its own bank, and turn
+       the direction from bank to bank. The hold buffers on scan links and
+       the scan wire length are to be read from a run.
+     - open: route_tile_05 gives the count before and after (6,755 and 1,927
+       hold buffers in all), not by class after
+   * - D16
+     - "The last 24 um of the middle channel" names no coordinates, and the
+       plan does not say whether the narrow revision keeps the blocks.
+     - low
+     - The plan gives the blocks' coordinates, which placement derives from
+       the partitions' edges. The narrow revision is not yet built on them.
+     - plan text; narrow revision open

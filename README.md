@@ -131,14 +131,18 @@ Since signoff_03, and not yet in a full `make signoff` run:
   signs off again with `--record` (slice_06, in runs/route_front_04.rst).
 - The tile blocks the rows beside the one VSS rail stretch that the grid
   leaves without strap vias (the cause of the 12.8% drop), keeps the narrow
-  reserve empty, buffers long nets at placement with a slew margin, routes
-  its spine at double width, and balances its clock branches, which closed
-  the top's spread from 150 to 80 ps at the tree stage (runs/cts_tile_04,
-  runs/cts_tile_05). On the re-hardened partitions it reaches the tree stage
-  with setup -109.9 ps, every miss at a clock-gate enable (runs/cts_tile_07),
-  and its global route does not finish while every spine and trunk net keeps
-  the double-width rule (runs/route_tile_04). No routed tile stands on the
-  current partitions.
+  reserve empty, buffers long nets at placement with a slew margin, and
+  balances its clock branches (runs/cts_tile_04, runs/cts_tile_05). Its
+  chains now run bank by bank and its hold repair takes delay cells first,
+  which cut the tree stage's hold buffers from 6,755 to 1,927 and brought
+  hold at FF from -19.9 to +9.2 ps (runs/route_tile_05). Its trunk takes
+  the default routing rule, because the global router restarts its overflow
+  rounds each time it drops a double-width rule from one net. Placement keeps
+  cells out of the two junctions where the activation and forward buses
+  cross the vertical channels, where global routing overflowed (135
+  overflows). With the blocks it routes globally with none
+  (runs/route_tile_06), but the adder tree then misses setup by 628.5 ps on
+  global routes and its registers take 928.8 ps of clock.
 - The narrow revision is built by `make narrow` from the base's placed tile
   and reaches global route with no overflow (runs/narrow_01). `make views`
   writes the hand-off views of every level (runs/views_01), described in
@@ -156,7 +160,10 @@ Open, with the runs that show them (each tile miss is a row of
   stage of cts_tile_07 the tile's registers span 405.7 to 681.8 ps on
   placement parasitics, so the insertion limit still needs a faster spine
   (doc/plan.rst, Clock distribution). Stops every 60 um made it slower
-  (runs/cts_tile_07).
+  (runs/cts_tile_07). On the blocked placement the adder tree needs a place
+  of its own outside the junction blocks (runs/route_tile_06), and every
+  tree-stage setup miss on the unblocked placement is at a clock-gate enable
+  (-97.3 ps, runs/route_tile_05).
 - Tile slews (379 pins over 320 ps at SS), VSS drop (12.8% against 1.5%) and
   the lvs short (tb_factor[31] tied inside the front end): their causes are
   mended in the flow, and wait for the next routed tile.
