@@ -78,9 +78,35 @@ the front end's output register is short.
 Detailed route
 --------------
 
-The detailed router started at 05:32 at 12 threads. Its result is not part
-of this record: the hand-in came before it finished, so the tile has no
-routed database, GDS or sign-off run on the current partitions.
+The detailed router started at 12 threads on these global routes. Its
+rounds left these markers::
+
+    [INFO DRT-0199]   Number of violations = 16334.
+    [INFO DRT-0199]   Number of violations = 1994.
+    [INFO DRT-0199]   Number of violations = 1457.
+    [INFO DRT-0199]   Number of violations = 96.
+
+Its four rounds took 22.5, 37.9, 25.8 and 13.7 minutes (1 h 40 min), against
+2 h 8 min for five rounds on the tile of signoff_02. The fifth round was at
+72 markers when the hand-in came, so the tile still has no routed database,
+GDS or sign-off run on the current partitions.
+
+A smaller block
+---------------
+
+To see whether the crossings need blocking, a trial at 3 threads blocked only
+the last 12 um of the middle channel on each side (x 127.5 to 139.5 um and
+251.1 to 263.1 um) and left the crossings open::
+
+    placed: util 74.20% (target none) func wns -4.3 tns -4.3, ... hold 20.3 ps, overflow 0, cells 36301
+    cts: setup SS -74.6 / -1323.5 ps, FF 68.9 ps, hold SS 12.2 FF 9.6 ps, register latency SS 389.0 to 679.5 ps, cells 40451
+
+Its tree, routed globally with the route stage's adjustments and no SDC,
+ended with 21 overflows, where the full blocks gave none. The tree stage is
+the best of the three placements (setup -74.6 ps against -97.3 and
+-116.7 ps), since the adder tree keeps the crossings. Placement results
+differ between thread counts, so this trial is not a like-for-like
+comparison with the 6-thread runs.
 
 Next
 ----

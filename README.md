@@ -169,9 +169,11 @@ Open, with the runs that show them (each tile miss is a row of
   mended in the flow, and wait for the next routed tile.
 - The tile's figures are not yet recorded in `runs/signoff.csv`, which takes a
   run with `--record`.
-- The tile's router takes 2 hours 8 minutes at 12 threads (five rounds). The
-  crowding it meets is the wires through the 12 um channels, not the cells in
-  them (runs/place_08.rst).
+- The tile's router took 2 hours 8 minutes at 12 threads for five rounds on
+  the tile of signoff_02. On the blocked junctions its first four rounds
+  left 16,334, 1,994, 1,457 and 96 markers in 1 h 40 min, and the fifth
+  had not finished at the hand-in, so no routed tile stands on the current
+  partitions (runs/route_tile_06).
 - The routed slice is 1.6 points over its 46% utilization (47.57%), which the
   floorplan check reports on its final database and `signoff/pending` lists.
   Holding 46% needs a slice about 131.8 um wide (runs/route_slice_05).
