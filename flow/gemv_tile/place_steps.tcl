@@ -84,6 +84,80 @@ proc place_before {} {
   }
   block_reserve
   block_junctions
+  anchor_adder_tree
+}
+
+# adder tree anchors
+# The partials leave the slices at the two ends of the middle channel, and
+# each first-stage adder takes one operand from the west end and one from the
+# east end. The front end fills the tile's height between them, and no layer
+# below M7 crosses it, so every such path runs down a vertical channel and
+# through the south strip under the front end. Placement estimates take the
+# straight path over the front end: the adder tree, placed freely by the
+# junctions, read -116.7 ps at the tree stage and -628.5 ps on global routes
+# (route_tile_06). Its input registers and its pair sums are therefore
+# fixed in the south strip under the front end during global placement, the
+# west slices' operands at its west end, the east slices' at its east end and
+# the first-stage sums between them, so that its logic places where both channels meet
+# and the placer's paths are the router's. A region for the whole tree made
+# global placement diverge (GPL-0305) with the blocked rows present, as the
+# far weight stages' regions had in cts_tile_05. The anchors are released
+# once global placement stands.
+set adder_anchors {
+  {u_adder_tree.operand?[0-9]?_reg u_adder_tree.operand?[12][0-9]?_reg u_adder_tree.operand?3[01]?_reg} west high
+  {u_adder_tree.operand?3[2-9]?_reg u_adder_tree.operand?[45][0-9]?_reg u_adder_tree.operand?6[0-3]?_reg} east high
+  {u_adder_tree.operand?6[4-9]?_reg u_adder_tree.operand?[78][0-9]?_reg u_adder_tree.operand?9[0-5]?_reg} west low
+  {u_adder_tree.operand?9[6-9]?_reg u_adder_tree.operand?1[01][0-9]?_reg u_adder_tree.operand?12[0-7]?_reg} east low
+  {u_adder_tree.pair_sum?*?_reg} centre middle
+}
+proc anchor_adder_tree {} {
+  global adder_anchors front_x front_width south_y core_margin macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left [expr {$front_x + 1.0}]
+  set right [expr {$front_x + $front_width - 8.0}]
+  set centre [expr {$front_x + $front_width / 2.0 - 3.5}]
+  set bottom [expr {$core_margin + 0.5}]
+  set top [expr {$south_y - $macro_halo - 3.0}]
+  set anchored {}
+  foreach {patterns side level} $adder_anchors {
+    set members {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend members [list $name $inst]
+          break
+        }
+      }
+    }
+    set expected [expr {$side eq "centre" ? 64 : 32}]
+    if {[llength $members] != $expected} {
+      utl::error FLW 80 "adder tree anchors: [llength $members] registers match $patterns, not $expected"
+    }
+    set x0 [dict get [list west $left east $right centre $centre] $side]
+    set y0 [dict get [list high [expr {$top - 7.0}] low $bottom middle [expr {($bottom + $top) / 2.0 - 7.0}]] $level]
+    set index 0
+    foreach member [lsort -dictionary -index 0 $members] {
+      set inst [lindex $member 1]
+      set x [expr {$x0 + 1.8 * ($index % 4)}]
+      set y [expr {$y0 + 0.864 * ($index / 4)}]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr index
+    }
+  }
+  puts [format "adder tree: %d registers anchored in x %.1f to %.1f um, y %.1f to %.1f um" \
+    [llength $anchored] $left [expr {$right + 7.0}] $bottom $top]
+  set ::adder_anchored $anchored
+  rename ::global_placement ::global_placement_anchored
+  proc ::global_placement {args} {
+    ::global_placement_anchored {*}$args
+    foreach inst $::adder_anchored {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 # bus junctions
@@ -93,7 +167,7 @@ proc place_before {} {
 # routing then overflowed horizontally on the bus (runs/route_tile_05). No
 # cell stands in the last junction_reach of the middle channel on either side
 # or in the crossing of the vertical channel, so that the buses keep its tracks.
-set junction_reach 24.0
+set junction_reach 12.0
 proc block_junctions {} {
   global junction_reach
   set block [ord::get_db_block]
@@ -109,8 +183,8 @@ proc block_junctions {} {
   set low [[dict get $boxes u_slice2] yMax]
   set high [[dict get $boxes u_slice0] yMin]
   set reach [expr {round($junction_reach * $dbu)}]
-  set west [list [expr {[[dict get $boxes u_slice0] xMax] - $reach}] [[dict get $boxes u_front] xMin]]
-  set east [list [[dict get $boxes u_front] xMax] [expr {[[dict get $boxes u_slice1] xMin] + $reach}]]
+  set west [list [expr {[[dict get $boxes u_slice0] xMax] - $reach}] [[dict get $boxes u_slice0] xMax]]
+  set east [list [[dict get $boxes u_slice1] xMin] [expr {[[dict get $boxes u_slice1] xMin] + $reach}]]
   foreach span [list $west $east] {
     lassign $span left right
     block_rows $left $low $right $high
