@@ -165,15 +165,18 @@ proc anchor_adder_tree {} {
 # and the forward bus leaves the front end's east pins for the middle channel.
 # Placement put the adder tree's logic at the west junction, where global
 # routing then overflowed horizontally on the bus (runs/route_tile_05). No
-# cell stands in the last junction_reach of the middle channel on either side
-# or in the crossing of the vertical channel, so that the buses keep its tracks.
+# cell stands in the last junction_reach of the middle channel beside each
+# vertical channel, so that the buses keep its tracks where they turn. With
+# the adder tree anchored in the south strip, the crossings of the vertical
+# channels stay open: blocking them as well (24 um reach) also routed without
+# overflow but read 86 ps worse setup on global routes (runs/route_tile_07).
 set junction_reach 12.0
 proc block_junctions {} {
   global junction_reach
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
-  foreach name {u_slice0 u_slice1 u_slice2 u_front} {
+  foreach name {u_slice0 u_slice1 u_slice2} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       utl::error FLW 79 "junction blockages: partition $name is missing"
