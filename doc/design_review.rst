@@ -303,3 +303,82 @@ D9 to D16 follow.
      - The plan gives the blocks' coordinates, which placement derives from
        the partitions' edges. The narrow revision is not yet built on them.
      - plan text; narrow revision open
+
+Adder tree anchors and shorter junction blocks
+----------------------------------------------
+
+The changed subsection Regions of the top was read against the requirements
+by one reviewer who had no part in it and was given only the requirements,
+the floorplan section and that subsection. As before, the reading came after
+the runs that led to the change (route_tile_07). Findings D17 to D24 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D17
+     - Setup -270.1 ps at SS and hold -36.4 ps at FF remain on global routes,
+       and the subsection names neither the paths nor what closes them. The
+       adder tree's own slack is not given.
+     - high
+     - The run record names the worst paths of each kind (activation inputs,
+       clock-gate enables, forward skid hold) and their cause in the clock.
+       The adder tree's own slack is read on the routed tile.
+     - open: route_tile_07 gives the paths; no repair closes them yet
+   * - D18
+     - The partials from the east slices run about 150 um down the vertical
+       channel to registers in the south strip, and no budget is given for
+       the slices' partial outputs against that distance and the skew.
+     - high
+     - Flat timing of the partial paths at SS and FF with both clock
+       latencies, and the slices' output budget restated if they miss.
+     - open: flat timing on the routed tile
+   * - D19
+     - The crossings left open can fill with repair and hold buffers after
+       the overflow figure was taken.
+     - medium
+     - Read the crossings' usage after repair, and add a partial blockage
+       with a density limit if the router leaves markers there.
+     - open: detailed route of route_tile_07
+   * - D20
+     - The south strip under the front end now holds the anchored registers,
+       the adder logic and the east-west wires, and no density or usage
+       figure is given for it. Anchors on blocked rows would not move.
+     - medium
+     - The anchors stay below y 16.0 um, clear of the rows blocked at
+       y 18.9 um, and are released before legalization. Density and usage of
+       the stretch are to be read from the routed tile.
+     - plan text; usage open
+   * - D21
+     - The subsection no longer says where the result FIFO goes, and a FIFO
+       spread under a slice lengthens its paths to the south result pins.
+     - medium
+     - The run record gives the FIFO's placed span (x 98 to 178 um). Its
+       output paths are read at sign-off against their 450 ps budget.
+     - open: sign-off of route_tile_07
+   * - D22
+     - The narrow revision has not been built on this placement.
+     - medium
+     - Build it through global route from the base's new placement, with the
+       pin comparison.
+     - open: narrow revision on route_tile_07's placement
+   * - D23
+     - The choice between a region and anchors, and between block lengths,
+       rests on runs that are not separated by configuration, and the
+       tree-stage figure of the anchored tree is missing.
+     - medium
+     - The run record gives each configuration's tree-stage and global-route
+       figures side by side.
+     - route_tile_07
+   * - D24
+     - The anchored registers are scan flops, and a chain stitched before
+       placement could run from them far across the tile.
+     - low
+     - None needed. Chains are stitched at the tree stage, after placement,
+       by location within each gate's bank (Scan and clock gating).
+     - plan text

@@ -1,0 +1,113 @@
+Tile with the adder tree anchored under the front end
+=====================================================
+
+Two placements of the tile were built by make at 6 threads side by side,
+each in a build folder of its own, on the slice of route_slice_06 and the
+front end of route_front_04 (marked as made with ``make -o``). Both fix the
+adder tree's input and pair-sum registers in the south strip under the front
+end during global placement (commit 2b7af53). They differ in the junction
+blocks: the first keeps the 24 um blocks of route_tile_06, which also cover
+the crossings of the vertical channels, and the second blocks only the last
+12 um of the middle channel beside each vertical channel. The second is the
+committed placement.
+
+Cause
+-----
+
+On global routes route_tile_06 missed setup by 628.5 ps from
+``u_adder_tree.operand[106]_reg`` to ``u_add23.addend_1[5]_reg``. Each
+first-stage adder takes one partial from the west end of the middle channel
+and one from the east end, and the front end lies between them over the
+tile's whole height with no free layer below M7. The placer's estimate ran
+straight across the front end (about 100 um), while the router went down a
+vertical channel, through the south strip and up the other channel (about
+330 um). The tree stage therefore read only -116.7 ps for the same
+placement.
+
+A region for the adder tree in the south strip made global placement diverge
+in both placements, as the far weight stages' regions had in cts_tile_05::
+
+    region adder_tree: 535 registers and 4891 gates, 671 of 1567 um2 (43%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+The registers are therefore fixed in place while global placement runs and
+released after it::
+
+    adder tree: 192 registers anchored in x 152.5 to 238.1 um, y 1.6 to 16.0 um
+
+Placement and tree stage
+------------------------
+
+::
+
+    placed: util 74.19% (target none) func wns -3.9 tns -69.7, ... hold 20.5 ps, overflow 0, cells 36198
+    clock spine: 21 stops, 15 taps with 202 delay buffers to the latest at 478.7 ps, 63 gate copies
+    clock balance: 124 of 160 branches delayed by 384 buffers toward 645.6 ps (SS)
+    [INFO RSZ-0032] Inserted 1661 hold buffers.
+    cts: setup SS -120.2 / -2725.9 ps, FF 124.9 ps, hold SS 14.3 FF 9.3 ps, register latency SS 405.4 to 693.5 ps, cells 39718
+
+The adder tree's registers now lie in the south strip (operand registers at
+x 153 to 237 um, the three adders between x 199 and 282 um, all below
+y 19 um). The result FIFO moved west to x 98 to 178 um in the same strip.
+The picture is route_tile_07_place.png.
+
+Global route
+------------
+
+Both placements routed globally with no overflow, in 13.9 and 12.9 minutes.
+The slew and load repair on global routes then inserted 1,018 and 890
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (global routes, SS unless named)
+     - route_tile_06
+     - 24 um blocks, anchored
+     - 12 um blocks, anchored
+   * - tree stage setup
+     - -116.7 ps
+     - -95.4 ps
+     - -120.2 ps
+   * - tree stage latency
+     - 422.4 to 728.5 ps
+     - 422.1 to 757.8 ps
+     - 405.4 to 693.5 ps
+   * - setup
+     - -628.5 ps (adder tree)
+     - -356.6 ps (clock-gate enable)
+     - -270.1 ps (activation input)
+   * - hold at FF
+     - -121.4 ps
+     - -48.7 ps
+     - -36.4 ps
+   * - hold at SS
+     - -82.3 ps
+     - -28.3 ps
+     - +1.7 ps
+   * - register latency
+     - 603.3 to 928.8 ps
+     - not read
+     - 579.9 to 794.5 ps
+
+The adder tree no longer appears among the setup misses of either
+placement. The 12 um blocks are kept, since they are better on setup, hold
+and latency.
+
+What is left on global routes lies in the clock. The worst path of the kept
+placement is an activation input into the front end's input register::
+
+    u_result_fifo.entry[916]_reg/CLK      732.7   reference of the port budget
+    act_data[131] (in)                   1185.0   input delay 450.0
+    hold9959/Y (HB4xp67_ASAP7_75t_R)     1291.8   hold cell added at the tree stage
+    wire11039/Y (BUFx12f_ASAP7_75t_R)    1672.0   three repeaters on global routes
+    front_act[131]_reg/D                 1758.7
+    front_act[131]_reg/CLK               1532.9   623.9 ps after the edge
+    slack                                -270.1
+
+The capture register's clock arrives 109 ps ahead of the register that the
+port budget counts from, and its tap took 18 delay buffers (285 ps) to reach
+the latest spine stop. The hold misses at FF are on the forward skid stage
+behind the front end's east pins, whose clock comes late against the front
+end's output registers, as in route_tile_06.
