@@ -6,6 +6,8 @@ source $::env(FLOW_DIR)/tech.tcl
 # They are stitched here, on the base's placement, so that they are the base's
 # own chains. The tree stage would order them again by the narrow placement,
 # which [frozen] reads as a logic change, so its stitch is left out there.
+# The tile's tree-stage settings give the base's chain order (bank by bank).
+source $::env(FLOW_DIR)/$::env(LEVEL)/cts_steps.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 set block [ord::get_db_block]
