@@ -111,3 +111,68 @@ port budget counts from, and its tap took 18 delay buffers (285 ps) to reach
 the latest spine stop. The hold misses at FF are on the forward skid stage
 behind the front end's east pins, whose clock comes late against the front
 end's output registers, as in route_tile_06.
+
+Detailed route
+--------------
+
+The router ran at 12 threads on the global routes of the kept placement.
+Its seven rounds took 2 h 2 min and left these markers::
+
+    [INFO DRT-0199]   Number of violations = 12544.
+    [INFO DRT-0199]   Number of violations = 1803.
+    [INFO DRT-0199]   Number of violations = 1093.
+    [INFO DRT-0199]   Number of violations = 182.
+    [INFO DRT-0199]   Number of violations = 57.
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 10.
+    routed: setup SS -275.3 / -39506.2 ps, FF -13.2 ps, hold SS -11.7 FF -44.5 ps, register latency SS 406.9 to 703.0 ps, overflow 0, drc 10, cells 40736
+
+The ten markers are six metal spacing errors and four shorts. On extracted
+parasitics setup is within 5.2 ps of the global-route figure, and the worst
+paths are the same activation inputs (``act_data[92]`` into
+``front_act[92]_reg``). Hold at FF fell to -44.5 ps, now on weight inputs
+into the weight skid's spare registers (``w_data[371]``). The routed picture
+is route_tile_07.png.
+
+A hold ECO (stopped)
+--------------------
+
+An ECO on the routed tile was started through make with hold and slew
+repair on the extracted layout, setup left out, and a full global route
+first (tile ECO settings that are not committed). Its repairs were quick::
+
+    [INFO FLW-0074] eco: 20 slew, load and fanout misses before the ECO
+    [INFO RSZ-0046] Found 509 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 805 hold buffers.
+    [INFO FLW-0071] 1480 nets are new or changed pins, 668 of them lose their wires
+
+The detailed router then took 30.6 and 28.2 minutes for its first two rounds
+(3,582 and 990 markers), about as long as the first route's rounds, and was
+stopped for the hand-in in its third. The tile therefore has no final
+database, GDS or sign-off run from this placement. Hold after the ECO was not
+read.
+
+Narrow revision on this placement
+---------------------------------
+
+The narrow revision was built by make at 3 threads from the kept
+placement. Its floorplan first stopped on chains that differed from the
+base's, since it stitched without the tile's bank-by-bank setting (fixed in
+commit 30ab84f)::
+
+    floorplan: 101 cells east of the narrow rows, 27775 locked
+    floorplan: 101 cells moved in, 29.8 um on average, 42.1 um at most
+    placed: util 78.93% of 98265.4 um2, func wns -116.4 tns -1249.7, flow wns -3394.2, hold 20.5 ps, cells 35686
+    cts: setup SS -109.0 / -2810.3 ps, FF 122.9 ps, hold SS 14.8 FF 8.8 ps, register latency SS 373.1 to 670.8 ps, cells 39057
+
+Its global route ended with 848 overflows, 786 of them on M2, where the base
+has none. Where they lie was not read before the hand-in.
+
+Not checked
+-----------
+
+No sign-off, flat timing, summed IR drop, scan shift or reset run was made on
+this tile. The ten router markers, the slews after routing and the VSS drop
+are therefore not read. The partitions were not rebuilt, so this tile rests
+on the views of route_slice_06 and route_front_04.

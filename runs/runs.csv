@@ -51,3 +51,6 @@ cts_tile_07,gemv_tile,cts,-109.9,-1421.2,6.6,48,,,44878,trial at 6 threads on th
 route_tile_04,gemv_tile,global route,,,,,,,,route stage on the tree of cts_tile_07; global route stopped after 100 min in its third round of 30 iterations (double-width rule dropped from two spine nets); without the rule on any net a separate global route ended with 1425 overflows at the middle channel's ends; no detailed route
 route_tile_05,gemv_tile,global route,-97.3,-2642.8,9.2,135,,,39865,tree stage by make at 6 threads with chains bank by bank and delay cells first (1927 hold buffers against 6755; FF hold +9.2 ps; latency 389.6 to 666.9 ps); global route with M2 0.35 and M3 0.25 ended with 135 overflows at the two bus junctions (over the bound of 100); repair on global routes stopped after 55 min; the trunk rule dropped after GRT-0273 restarts; figures are the tree stage's
 route_tile_06,gemv_tile,global route,-628.5,,-121.4,0,,,40976,placement with the bus junctions blocked (overflow estimate 0); tree stage setup -116.7 ps and latency up to 728.5 ps; global route 0 overflows in 23.7 min; on global routes setup -628.5 ps in the adder tree and registers 603.3 to 928.8 ps at SS; detailed router at 12 threads left 16334, 1994, 1457 and 96 markers after four rounds (1 h 40 min) and was in its fifth at the hand-in; a 3-thread trial blocking only 12 um of the middle channel ends read tree-stage setup -74.6 ps and 21 global-route overflows
+route_tile_07,gemv_tile,route,-275.3,-39506.2,-44.5,0,10,,40736,adder tree's input and pair-sum registers anchored under the front end during global placement; junction blocks cut to 12 um; global route 0 overflows (setup -270.1 ps at activation inputs; hold FF -36.4 ps); seven router rounds at 12 threads in 2 h 2 min left 10 markers; a 24 um-block variant read -356.6 and -48.7 ps on global routes
+eco_tile_02,gemv_tile,eco,,,,,,,,trial on route_tile_07: 805 hold buffers for 509 endpoints and 7 slew buffers; router rounds of 30.6 and 28.2 min left 3582 and 990 markers; stopped in its third round; not kept (runs/route_tile_07.rst)
+narrow_02,gemv_tile_narrow,global route,-109.0,-2810.3,8.8,848,,,39057,narrow revision from route_tile_07's placement at 3 threads; tree-stage figures; global route 848 overflows (786 on M2) (runs/route_tile_07.rst)

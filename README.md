@@ -143,6 +143,13 @@ Since signoff_03, and not yet in a full `make signoff` run:
   overflows). With the blocks it routes globally with none
   (runs/route_tile_06), but the adder tree then misses setup by 628.5 ps on
   global routes and its registers take 928.8 ps of clock.
+- The adder tree's input and pair-sum registers are fixed under the front
+  end during global placement, where the partials from both ends of the
+  middle channel meet, and the junction blocks stop 12 um into the middle
+  channel. The tile then routes globally with no overflow and detail-routes
+  to 10 markers in seven rounds (2 h 2 min at 12 threads), with setup
+  -275.3 ps and hold -44.5 ps at FF on extracted parasitics; the adder tree
+  is no longer among the misses (runs/route_tile_07).
 - The narrow revision is built by `make narrow` from the base's placed tile
   and reaches global route with no overflow (runs/narrow_01). `make views`
   writes the hand-off views of every level (runs/views_01), described in
@@ -163,17 +170,23 @@ Open, with the runs that show them (each tile miss is a row of
   (runs/cts_tile_07). On the blocked placement the adder tree needs a place
   of its own outside the junction blocks (runs/route_tile_06), and every
   tree-stage setup miss on the unblocked placement is at a clock-gate enable
-  (-97.3 ps, runs/route_tile_05).
+  (-97.3 ps, runs/route_tile_05). The routed tile of route_tile_07 misses
+  setup at activation inputs and clock-gate enables, whose clocks arrive up
+  to 109 ps apart after every tap is delayed to the latest spine stop, and
+  hold at weight inputs. A hold ECO on it (805 buffers) was stopped in its
+  third router round, so it has no GDS or sign-off run.
+- The narrow revision on route_tile_07's placement ends its global route with
+  848 overflows, 786 of them on M2 (runs/route_tile_07).
 - Tile slews (379 pins over 320 ps at SS), VSS drop (12.8% against 1.5%) and
   the lvs short (tb_factor[31] tied inside the front end): their causes are
   mended in the flow, and wait for the next routed tile.
 - The tile's figures are not yet recorded in `runs/signoff.csv`, which takes a
   run with `--record`.
 - The tile's router took 2 hours 8 minutes at 12 threads for five rounds on
-  the tile of signoff_02. On the blocked junctions its first four rounds
-  left 16,334, 1,994, 1,457 and 96 markers in 1 h 40 min, and the fifth
-  had not finished at the hand-in, so no routed tile stands on the current
-  partitions (runs/route_tile_06).
+  the tile of signoff_02 and 2 hours 2 minutes for seven on route_tile_07,
+  whose 10 markers (six spacing, four shorts) remain. No final database of
+  the current placement exists, so no routed tile on the current partitions
+  has been signed off.
 - The routed slice is 1.6 points over its 46% utilization (47.57%), which the
   floorplan check reports on its final database and `signoff/pending` lists.
   Holding 46% needs a slice about 131.8 um wide (runs/route_slice_05).
