@@ -167,7 +167,12 @@ commit 30ab84f)::
     cts: setup SS -109.0 / -2810.3 ps, FF 122.9 ps, hold SS 14.8 FF 8.8 ps, register latency SS 373.1 to 670.8 ps, cells 39057
 
 Its global route ended with 848 overflows, 786 of them on M2, where the base
-has none. Where they lie was not read before the hand-in.
+has none. The slew repair on those routes then added 995 buffers, and the
+incremental global route after it stopped the stage::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Where the overflows lie was not read before the hand-in.
 
 Not checked
 -----------

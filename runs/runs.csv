@@ -53,4 +53,4 @@ route_tile_05,gemv_tile,global route,-97.3,-2642.8,9.2,135,,,39865,tree stage by
 route_tile_06,gemv_tile,global route,-628.5,,-121.4,0,,,40976,placement with the bus junctions blocked (overflow estimate 0); tree stage setup -116.7 ps and latency up to 728.5 ps; global route 0 overflows in 23.7 min; on global routes setup -628.5 ps in the adder tree and registers 603.3 to 928.8 ps at SS; detailed router at 12 threads left 16334, 1994, 1457 and 96 markers after four rounds (1 h 40 min) and was in its fifth at the hand-in; a 3-thread trial blocking only 12 um of the middle channel ends read tree-stage setup -74.6 ps and 21 global-route overflows
 route_tile_07,gemv_tile,route,-275.3,-39506.2,-44.5,0,10,,40736,adder tree's input and pair-sum registers anchored under the front end during global placement; junction blocks cut to 12 um; global route 0 overflows (setup -270.1 ps at activation inputs; hold FF -36.4 ps); seven router rounds at 12 threads in 2 h 2 min left 10 markers; a 24 um-block variant read -356.6 and -48.7 ps on global routes
 eco_tile_02,gemv_tile,eco,,,,,,,,trial on route_tile_07: 805 hold buffers for 509 endpoints and 7 slew buffers; router rounds of 30.6 and 28.2 min left 3582 and 990 markers; stopped in its third round; not kept (runs/route_tile_07.rst)
-narrow_02,gemv_tile_narrow,global route,-109.0,-2810.3,8.8,848,,,39057,narrow revision from route_tile_07's placement at 3 threads; tree-stage figures; global route 848 overflows (786 on M2) (runs/route_tile_07.rst)
+narrow_02,gemv_tile_narrow,global route,-109.0,-2810.3,8.8,848,,,39057,narrow revision from route_tile_07's placement at 3 threads; tree-stage figures; global route 848 overflows (786 on M2); the incremental global route after slew repair stopped on GRT-0232 (runs/route_tile_07.rst)
