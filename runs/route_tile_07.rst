@@ -174,10 +174,61 @@ incremental global route after it stopped the stage::
 
 Where the overflows lie was not read before the hand-in.
 
+Finish and sign-off checks (signoff_04)
+---------------------------------------
+
+The routed tile was taken through the ECO stage with the committed tile
+settings (repair off, so the routed layout is kept as it is) and the finish
+stage, by make at 6 threads::
+
+    eco: hold FF -50.8 -> -50.8 ps, SS -20.4 -> -20.4 ps, setup SS -266.0 -> -266.0 ps (TNS -38018.9), FF -19.8 -> -19.8 ps, cells added 0, drc 10
+    7_final gemv_tile took 84 s
+
+``signoff run signoff/gemv_tile.toml --only`` was then run on its GDS with the
+layout, timing and logic-proof checks (size, structure, crossings, equiv,
+placement, macros, grid, routing, antenna, power, ir, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals).
+The bench, coverage, mutants, gate-level bench, RTL proof and the DRC deck
+were left out to save time, so the run is partial and signs nothing off::
+
+    SIGNOFF FAIL gemv_tile (not signed off): 13 passed; failed: routing, ir, clocks, goals; open: lvs, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - signoff_02 and signoff_03
+     - signoff_04 (this tile)
+   * - ir
+     - VSS 12.8%
+     - 0.94% (6.6 mV), passes; fails only on its pending row
+   * - clocks
+     - port skew 101.8 ps, clock slew 68.2 ps at TT
+     - port skew 40.0 ps, clock slew 47.1 ps, passes; fails only on its pending row
+   * - slack
+     - setup -232.1 ps, hold -82.1 ps (SS)
+     - setup -266.1 ps at SS (571 endpoints, ``act_data[92]`` into ``front_act[92]_reg``), output setup -232.4 ps (``u_slice2/scan_out[1]`` to ``scan_out[5]``), hold -49.8 ps at FF (300 endpoints, ``w_data[371]`` into the weight skid)
+   * - electrical
+     - 379 pins over the slew limit
+     - 20 pins over at SS, worst ``_37832_/A`` 472.8 ps
+   * - routing, lvs
+     - clean, and one short inside the front end
+     - the router's 10 markers, among them 4 shorts, all in the south strip at x 158 to 169 um, y 7 to 12 um (result FIFO gates)
+   * - goals
+     - not run
+     - no workload figure, since the bench was left out
+
+Flat timing (tests/flat_timing.sh on the final netlists of all three levels)
+read at SS a top spanning 600.4 to 703.0 ps and the partitions 607.8 to
+657.0 ps, so insertion delay is 703.0 ps against 595 ps and skew 102.6 ps
+against 100 ps. At FF both pass (442.4 ps and 68.9 ps). Flat setup is
+-264.2 ps at SS, flat hold -45.1 ps at FF. Its annotation check failed on
+three drivers without parasitics, which were not identified.
+
 Not checked
 -----------
 
-No sign-off, flat timing, summed IR drop, scan shift or reset run was made on
-this tile. The ten router markers, the slews after routing and the VSS drop
-are therefore not read. The partitions were not rebuilt, so this tile rests
-on the views of route_slice_06 and route_front_04.
+The DRC deck, summed IR drop, scan shift and the reset run were not run on
+this tile. The partitions were not rebuilt, so this tile rests on the views
+of route_slice_06 and route_front_04.
