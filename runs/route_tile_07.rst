@@ -226,9 +226,18 @@ against 100 ps. At FF both pass (442.4 ps and 68.9 ps). Flat setup is
 -264.2 ps at SS, flat hold -45.1 ps at FF. Its annotation check failed on
 three drivers without parasitics, which were not identified.
 
+The summed drop (tests/ir_sum.py) took the tile's run and ``--only
+power,ir`` runs of both partitions on their routed layouts, and passes::
+
+    pass  VDD: tile 0.940 + gemv_slice_ir 0.714 = 1.654 % (at most 3)
+    pass  VSS: tile 0.760 + gemv_front_ir 0.733 = 1.493 % (at most 3)
+
+Scan shift on the final netlists of all three levels (tests/scan/run.py)
+passed 12 of 12 chains, and the four-state reset run (tests/reset_x/run.py)
+passed 11 of 11.
+
 Not checked
 -----------
 
-The DRC deck, summed IR drop, scan shift and the reset run were not run on
-this tile. The partitions were not rebuilt, so this tile rests on the views
+The DRC deck was not run on this tile. The partitions were not rebuilt, so this tile rests on the views
 of route_slice_06 and route_front_04.
