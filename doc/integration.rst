@@ -10,18 +10,20 @@ same netlists, the base outline of 412.02 x 257.52 um and a narrow one whose
 east edge is at 387.3 um.
 
 Each figure names its run, since figures change whenever the tile is rebuilt.
-The layouts are those of run signoff_03, and the views were written from them
-by ``make views`` in run views_01. The tile is not signed off in signoff_03. It
-misses setup (-232.1 ps at SS), hold (-82.1 ps at SS, -63.6 ps at FF), clock
-skew, slew and the VSS drop, and lvs finds one short inside the front end. The narrow revision has
-no run yet, so no figure in this document applies to it.
+The tile's layout is the routed tile of run route_tile_07, finished and
+checked in run signoff_04, on the partitions of route_slice_06 and
+route_front_04. Its views were written from it by ``make views`` in run
+views_02. The tile is not signed off. In signoff_04 it misses setup
+(-266.1 ps at SS), hold (-49.8 ps at FF) and 20 pin slews, and the router
+left 10 markers, three of them shorts that lvs finds. The narrow revision has
+no layout yet, so no figure in this document applies to it.
 
 Pins
 ----
 
 The ports, their widths and their protocols are specified in the interface
 document (Ports). The table gives where they lie on the base outline, as read
-from the abstract of views_01. Every signal pin is 24 nm wide and reaches 84 nm
+from the abstract of views_02. Every signal pin is 24 nm wide and reaches 84 nm
 into the outline. No pin lies on the north edge.
 
 .. list-table::
@@ -92,7 +94,7 @@ channels (specification, Floorplan).
 
 Flat timing over all 23,659 registers on ``clk``, with the partitions' own
 netlists and parasitics, measured these insertion delays from the ``clk`` pin
-in run signoff_03 (func mode).
+in run signoff_04 (func mode).
 
 .. list-table::
    :header-rows: 1
@@ -102,20 +104,23 @@ in run signoff_03 (func mode).
      - Latest register (ps)
      - Skew (ps)
    * - SS
-     - 502.0
-     - 656.9
-     - 155.0
+     - 600.4
+     - 703.0
+     - 102.6
    * - FF
-     - 322.5
-     - 433.3
-     - 110.8
+     - 373.5
+     - 442.4
+     - 68.9
 
 The specification allows 595 ps of insertion delay and 100 ps of skew. The
-tile misses both at SS and the skew at FF. The earliest register at SS is
-``u_fwd_skid.spare_valid_reg`` and the latest ``u_adder_tree.pair_sum[48]_reg``.
+tile misses both at SS and meets both at FF. The earliest register at SS is
+``g_strip[1].far_data[8]_reg`` and the latest
+``u_adder_tree.u_add_final.significand_1[23]_reg``. Sign-off's own clock
+check passes in signoff_04, with the port registers within 40.0 ps of their
+mean and a clock slew of 47.1 ps.
 
 The timing views give the chip's timer a clock tree path on each clock pin. Its
-values (run views_01) are estimates, because they rest on the partitions'
+values (run views_02) are estimates, because they rest on the partitions'
 abstracts and carry no on-chip variation derate.
 
 .. list-table::
@@ -126,13 +131,17 @@ abstracts and carry no on-chip variation derate.
      - TT (ps)
      - FF (ps)
    * - ``clk``, min to max
-     - 474.8 to 651.9
-     - 371.3 to 509.5
-     - 309.2 to 432.2
+     - 569.6 to 700.7
+     - 437.8 to 534.8
+     - 358.0 (min), 255.8 (max)
    * - ``reg_clk``, min to max
-     - 46.2 to 54.4
-     - 35.7 to 42.4
-     - 29.8 to 35.7
+     - 48.3 to 56.1
+     - 37.2 to 43.6
+     - 31.0 to 36.9
+
+The FF view gives ``clk`` a maximum clock tree path below its minimum, which
+flat timing at FF (373.5 to 442.4 ps) contradicts. The cause has not been
+found, so the chip should take the flat figures above for ``clk`` at FF.
 
 Port timing
 -----------
@@ -202,25 +211,24 @@ budget.
 
    * - Rail
      - Tile
-     - Worst partition (``gemv_slice``)
+     - Worst partition
      - Summed
      - Limit
    * - VDD
-     - 1.262%
-     - 0.813%
-     - 2.075%
+     - 0.940%
+     - 0.714% (``gemv_slice``)
+     - 1.654%
      - 3%
    * - VSS
-     - 12.791%
-     - 0.744%
-     - 13.535%
+     - 0.760%
+     - 0.733% (``gemv_front``)
+     - 1.493%
      - 3%
 
-The drops were read in run signoff_02 and summed again in signoff_03. The
-VSS miss lies in the top row of the south strip under the front end, whose
-rail the grid reaches only at the channels. The analysis takes the power of
-signoff_02, 197.0 mW at TT with bench activity and the partitions at their own
-runs, which is an estimate.
+The tile's drops were read in run signoff_04 and the partitions' in runs of
+their power and drop checks alone on the same layouts, then summed by the
+project's script. The analysis takes the power of each run at TT with bench
+activity, which is an estimate.
 
 Keep-outs
 ---------
@@ -257,7 +265,7 @@ constrained.
 ``scan_en`` is also the test enable of every clock gate, and ``scan_mode``
 holds every internal reset inactive, which lets the chains shift whatever the
 reset pins do. The tile has 12 chains, each in one clock domain (interface document,
-Scan). In the layout of signoff_03 they are as follows.
+Scan). In the layout of signoff_04 they are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +295,8 @@ Scan). In the layout of signoff_03 they are as follows.
      - ``reg_clk``
      - ``reg_clk`` registers
 
-Scan shift on the final netlists passed on all 12 chains in runs signoff_02
-and signoff_03.
+Scan shift on the final netlists passed on all 12 chains in runs signoff_02,
+signoff_03 and signoff_04.
 
 Resets
 ------
@@ -309,7 +317,7 @@ Every ``fwd_`` output and ``act_ready`` is driven by a register, and every
 path between two tiles runs from a register of one to a register of the other
 on ``clk``.
 
-The timing views of views_01 give these arcs from the ``clk`` pin, as estimates
+The timing views of views_02 give these arcs from the ``clk`` pin, as estimates
 at an output load of 11.52 fF.
 
 .. list-table::
@@ -319,21 +327,19 @@ at an output load of 11.52 fF.
      - SS (ps)
      - FF (ps)
    * - ``clk`` to ``fwd_*`` and ``act_ready``
-     - 695.2 to 936.7
-     - 426.5 to 571.8
+     - 790.4 to 1,196.1
+     - 493.9 to 765.5
    * - setup of ``act_*`` and ``fwd_ready``
-     - -390.7 to -85.8
-     - -269.9 to -54.0
+     - -420.1 to -36.5
+     - -295.9 to -24.1
    * - hold of ``act_*`` and ``fwd_ready``
-     - 323.5 to 499.3
-     - 225.5 to 323.5
+     - 146.0 to 517.8
+     - 85.3 to 346.3
 
-With the clock edge at the ``clk`` pins of both tiles at the same time, the
-tightest paths at SS are ``act_ready`` into the west tile's ``fwd_ready``
-(221 ps left for the wire, the chip's skew between the tiles and its
-uncertainty) and ``fwd_valid`` into ``act_valid`` (223 ps). The arcs carry no
-derate, and hold between tiles is left to flat timing across two tiles, which
-has not been run.
+The latest outputs at SS come after the next edge at the ``clk`` pin, so with
+both tiles clocked at the same time a path between them does not fit in one
+cycle at SS. The arcs carry no derate, and timing between tiles is left to
+flat timing across two tiles, which has not been run.
 
 Revisions
 ---------
@@ -357,8 +363,8 @@ Revisions
      - at x = 412.02 um
      - the same order, heights and layer, at the new east edge
    * - Runs
-     - signoff_03, views_01
-     - none yet
+     - route_tile_07, signoff_04, views_02
+     - global route only (narrow_02)
 
 The narrow revision has no layout, views or figures yet. Its views will be
 written to their own folder in the same form as the base's once it is built.
@@ -367,8 +373,8 @@ Views
 -----
 
 ``make views`` writes the views of each revision and level into
-``build/views/<revision>/<level>/``. Those of the base were written in run
-views_01.
+``build/views/<revision>/<level>/``. Those of the base tile were written in run
+views_02, and those of the partitions in views_01.
 
 .. list-table::
    :header-rows: 1
@@ -401,10 +407,12 @@ Note the following about these files.
   not three extractions.
 - The SRAM cells in the GDS are empty, because the kit's fakeram macros have
   no layout. The chip's stream must supply them.
-- The timing models carry no on-chip variation derate. In views_01 the SS
-  model's clock tree path equals the tile's latency with derates off. They
-  list ``VDD`` and ``VSS`` as input pins without arcs, and the front end's four
-  constant ``tb_factor`` sign outputs have no arc.
+- The timing models carry no on-chip variation derate. In views_01, on the
+  layout of signoff_03, the SS model's clock tree path equaled the tile's
+  latency with derates off. In views_02 the FF model's maximum clock tree
+  path is below its minimum (Clocks). The models list ``VDD`` and ``VSS`` as
+  input pins without arcs, and the front end's four constant ``tb_factor``
+  sign outputs have no arc.
 - The Liberty is written from the flow's SDC without ``set_driving_cell``,
   because the model would otherwise count the clock pin's driver into every
   arc.
@@ -421,8 +429,10 @@ Estimates
 The fakeram timing views are typical only, the same file at every corner, and
 the partitions derate their arcs by 10%. Every figure that passes through an
 SRAM arc rests on them and is an estimate: all timing models of every
-level, the tile's setup and hold, the forward arcs above, and the power of
-197.0 mW, which also takes the SRAMs' power from the specification. The tile's
+level, the tile's setup and hold, the forward arcs above, and the power
+figures, which also take the SRAMs' power from the specification. The tile's
 timing models and the tile's own sign-off timing also rest on the partitions'
-abstracts. The flat figures of signoff_03 use the partitions' netlists and
-parasitics instead and are the reference for the clock figures.
+abstracts. The flat figures of signoff_04 use the partitions' netlists and
+parasitics instead and are the reference for the clock figures. The tile's
+figures of signoff_04 come from a partial run, without the DRC deck and the
+function checks.
