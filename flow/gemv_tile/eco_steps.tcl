@@ -1,0 +1,16 @@
+# Tile ECO steps, sourced by the ECO stage (flow/eco.tcl) after the level's
+# settings, which they override.
+
+# hold and slews on the routed tile
+# The routed tile of route_tile_07 missed hold by 49.8 ps at FF on weight
+# inputs, had 20 slews over the limit and 10 router markers. The ECO repairs
+# hold and slews on the extracted layout, which also sends the markers' nets
+# back to the router. Setup, 266 ps short at activation inputs and weight
+# stages whose routes run round the partitions, is a matter for placement
+# and stays out of it. The repairs build from global routes, so every net is
+# routed globally first.
+set eco_repair 1
+set eco_setup_repair 0
+set eco_design_repair 1
+set eco_global_route 1
+set eco_limits {-max_iterations 1000}
