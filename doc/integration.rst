@@ -10,12 +10,12 @@ same netlists, the base outline of 412.02 x 257.52 um and a narrow one whose
 east edge is at 387.3 um.
 
 Each figure names its run, since figures change whenever the tile is rebuilt.
-The tile's layout is the routed tile of run route_tile_07, finished and
-checked in run signoff_04, on the partitions of route_slice_06 and
-route_front_04. Its views were written from it by ``make views`` in run
-views_02. The tile is not signed off. In signoff_04 it misses setup
-(-266.1 ps at SS), hold (-49.8 ps at FF) and 20 pin slews, and the router
-left 10 markers, three of them shorts that lvs finds. The narrow revision has
+The tile's layout is the routed tile of run route_tile_07 after its hold and
+slew ECO, finished and checked in run signoff_05, on the partitions of
+route_slice_06 and route_front_04. Its views were written from it by
+``make views`` in run views_02. The tile is not signed off. In signoff_05 it
+misses setup (-267.7 ps at SS), hold (-4.7 ps at FF on 3 endpoints) and 9
+pin slews. The narrow revision has
 no layout yet, so no figure in this document applies to it.
 
 Pins
@@ -94,7 +94,7 @@ channels (specification, Floorplan).
 
 Flat timing over all 23,659 registers on ``clk``, with the partitions' own
 netlists and parasitics, measured these insertion delays from the ``clk`` pin
-in run signoff_04 (func mode).
+in run signoff_05 (func mode).
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +104,9 @@ in run signoff_04 (func mode).
      - Latest register (ps)
      - Skew (ps)
    * - SS
-     - 600.4
-     - 703.0
-     - 102.6
+     - 599.3
+     - 702.0
+     - 102.7
    * - FF
      - 373.5
      - 442.4
@@ -116,8 +116,8 @@ The specification allows 595 ps of insertion delay and 100 ps of skew. The
 tile misses both at SS and meets both at FF. The earliest register at SS is
 ``g_strip[1].far_data[8]_reg`` and the latest
 ``u_adder_tree.u_add_final.significand_1[23]_reg``. Sign-off's own clock
-check passes in signoff_04, with the port registers within 40.0 ps of their
-mean and a clock slew of 47.1 ps.
+check passes in signoff_05, with the port registers within 40.2 ps of their
+mean and a clock slew of 46.8 ps.
 
 The timing views give the chip's timer a clock tree path on each clock pin. Its
 values (run views_02) are estimates, because they rest on the partitions'
@@ -131,13 +131,13 @@ abstracts and carry no on-chip variation derate.
      - TT (ps)
      - FF (ps)
    * - ``clk``, min to max
-     - 569.6 to 700.7
-     - 437.8 to 534.8
-     - 358.0 (min), 255.8 (max)
+     - 568.5 to 699.7
+     - 438.4 to 533.9
+     - 358.5 (min), 256.0 (max)
    * - ``reg_clk``, min to max
-     - 48.3 to 56.1
-     - 37.2 to 43.6
-     - 31.0 to 36.9
+     - 48.4 to 56.2
+     - 37.3 to 43.8
+     - 31.1 to 37.0
 
 The FF view gives ``clk`` a maximum clock tree path below its minimum, which
 flat timing at FF (373.5 to 442.4 ps) contradicts. The cause has not been
@@ -215,17 +215,17 @@ budget.
      - Summed
      - Limit
    * - VDD
-     - 0.940%
+     - 0.941%
      - 0.714% (``gemv_slice``)
-     - 1.654%
+     - 1.655%
      - 3%
    * - VSS
-     - 0.760%
+     - 0.763%
      - 0.733% (``gemv_front``)
-     - 1.493%
+     - 1.496%
      - 3%
 
-The tile's drops were read in run signoff_04 and the partitions' in runs of
+The tile's drops were read in run signoff_05 and the partitions' in runs of
 their power and drop checks alone on the same layouts, then summed by the
 project's script. The analysis takes the power of each run at TT with bench
 activity, which is an estimate.
@@ -265,7 +265,7 @@ constrained.
 ``scan_en`` is also the test enable of every clock gate, and ``scan_mode``
 holds every internal reset inactive, which lets the chains shift whatever the
 reset pins do. The tile has 12 chains, each in one clock domain (interface document,
-Scan). In the layout of signoff_04 they are as follows.
+Scan). In the layout of signoff_05 they are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Scan). In the layout of signoff_04 they are as follows.
      - ``reg_clk`` registers
 
 Scan shift on the final netlists passed on all 12 chains in runs signoff_02,
-signoff_03 and signoff_04.
+signoff_03, signoff_04 and signoff_05.
 
 Resets
 ------
@@ -327,14 +327,14 @@ at an output load of 11.52 fF.
      - SS (ps)
      - FF (ps)
    * - ``clk`` to ``fwd_*`` and ``act_ready``
-     - 790.4 to 1,196.1
-     - 493.9 to 765.5
+     - 789.1 to 1,195.6
+     - 492.7 to 765.1
    * - setup of ``act_*`` and ``fwd_ready``
-     - -420.1 to -36.5
-     - -295.9 to -24.1
+     - -408.1 to -35.0
+     - -289.7 to -22.7
    * - hold of ``act_*`` and ``fwd_ready``
-     - 146.0 to 517.8
-     - 85.3 to 346.3
+     - 144.5 to 505.1
+     - 84.2 to 339.7
 
 The latest outputs at SS come after the next edge at the ``clk`` pin, so with
 both tiles clocked at the same time a path between them does not fit in one
@@ -363,7 +363,7 @@ Revisions
      - at x = 412.02 um
      - the same order, heights and layer, at the new east edge
    * - Runs
-     - route_tile_07, signoff_04, views_02
+     - route_tile_07 with its ECO, signoff_05, views_02
      - global route only (narrow_02)
 
 The narrow revision has no layout, views or figures yet. Its views will be
@@ -432,7 +432,6 @@ SRAM arc rests on them and is an estimate: all timing models of every
 level, the tile's setup and hold, the forward arcs above, and the power
 figures, which also take the SRAMs' power from the specification. The tile's
 timing models and the tile's own sign-off timing also rest on the partitions'
-abstracts. The flat figures of signoff_04 use the partitions' netlists and
+abstracts. The flat figures of signoff_05 use the partitions' netlists and
 parasitics instead and are the reference for the clock figures. The tile's
-figures of signoff_04 come from a partial run, without the DRC deck and the
-function checks.
+figures of signoff_05 come from a partial run, without the function checks.

@@ -56,5 +56,7 @@ eco_tile_02,gemv_tile,eco,,,,,,,,trial on route_tile_07: 805 hold buffers for 50
 narrow_02,gemv_tile_narrow,global route,-109.0,-2810.3,8.8,848,,,39057,narrow revision from route_tile_07's placement at 3 threads; tree-stage figures; global route 848 overflows (786 on M2); the incremental global route after slew repair stopped on GRT-0232 (runs/route_tile_07.rst)
 signoff_04,gemv_tile,signoff,-266.1,-37090,-49.8,0,10,,40736,"partial sign-off of route_tile_07 through make eco (repair off) and finish, DRC deck and function checks left out: ir 0.94% and clocks (port skew 40.0 ps, slew 47.1 ps) pass; routing and lvs fail on the 10 router markers; 20 slew pins; flat insertion 703.0 ps and skew 102.6 ps at SS; summed IR VDD 1.654% VSS 1.493%; scan 12 of 12; reset run 11 of 11"
 route_tile_08,gemv_tile,global route,-943.4,,,0,,,41116,"trial, not kept: activation skid registers fixed in the west end of the middle channel and the east slices far stages beside their pins during global placement; tree stage -81.8 ps (TNS -1217.6); on global routes act_data still routed through the north strip (-257.3 ps) and the reset enable crossed the tile twice (-943.4 ps); fixing the weight skid by its ports made global placement diverge (GPL-0305)"
-views_02,gemv_tile,views,,,,,,,,"make views on the finished tile of route_tile_07 (GDS, LEF, Liberty at SS, TT and FF each in a session of its own, netlist, SPEF, mode SDCs); the FF model gives clk a max clock tree path of 255.8 ps below its min of 358.0 ps, not explained"
+views_02,gemv_tile,views,,,,,,,,"make views on the finished tile of route_tile_07 after its ECO (GDS, LEF, Liberty at SS, TT and FF each in a session of its own, netlist, SPEF, mode SDCs); the FF model gives clk a max clock tree path of 256.0 ps below its min of 358.5 ps, not explained"
 narrow_03,gemv_tile_narrow,global route,-249.8,-31140.5,-34.2,0,,,39892,"narrow revision at 3 threads: 98 nets across the front end with pins over 75 um from both strips buffered in the north strip at the tree stage; global route 0 overflows in 20.6 min, 737 slew buffers; not routed in detail"
+eco_tile_03,gemv_tile,eco,-267.1,-39206.6,-5.8,0,0,,41548,"hold and slew ECO on route_tile_07 at 12 threads (flow/gemv_tile/eco_steps.tcl): 805 hold buffers, 7 slew buffers; seven router rounds 3582 to 0 markers; 1 h 38 min"
+signoff_05,gemv_tile,signoff,-267.7,-38360,-4.7,0,0,,,"partial sign-off of eco_tile_03 (function checks left out; DRC deck on its own, pass on 219 of 1092 windows): routing, lvs, ir, clocks pass; setup -267.7 ps, output setup -232.7 ps, hold FF -4.7 ps on 3 endpoints, 9 slew pins; flat insertion 702.0 ps, skew 102.7 ps at SS, flat hold FF -1.3 ps; summed IR VDD 1.655% VSS 1.496%; scan 12 of 12"
