@@ -308,11 +308,16 @@ a miss under them::
      - 12 of 12
      - 12 of 12
 
-The nine slew pins are loads of one net, ``net10611``, which ``wire10611``
+The nine slew pins lie on seven nets (the sign-off report, read again).
+The worst two, 472.9 ps, are the loads of ``net10611``, which ``wire10611``
 (BUFx24 at 148.7, 180.9 um in the west vertical channel) drives to
 ``_37832_`` and ``_37829_`` in the east vertical channel (241.1, 132.3 um)
 with no repeater between them. Its route runs round the front end through a
 strip, as the crossing nets of the narrow revision did (narrow_03). The
+other seven pins are 0.6 to 24.1 ps over the limit, on the inputs of five
+repeaters that the route stage put on long nets (``wire7108``, ``wire7110``,
+``wire7114``, ``wire10997``, ``wire11017``) and on one hold buffer's net.
+An earlier version of this record gave all nine to ``net10611``. The
 flat hold miss at FF lies inside the slice, 1.3 ps short, within the 4 to
 6 ps by which flat timing reads a block worse than the block alone.
 

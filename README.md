@@ -154,8 +154,9 @@ Open, with the runs that show them (each tile miss is a row of
   attempts have missed (signoff_02, route_tile_07 and route_tile_08, whose
   stream anchors read worse on global routes and were not kept). Hold is
   -4.7 ps at FF on 3 endpoints.
-- Tile slews: 9 pins over 320 ps at SS, on one net driven across the front
-  end with no repeater (signoff_05).
+- Tile slews: 9 pins on 7 nets over 320 ps at SS (signoff_05). The worst
+  two (472.9 ps) are on a net driven across the front end with no repeater;
+  the rest are 0.6 to 24.1 ps over.
 - Flat insertion delay 702.0 ps and skew 102.7 ps at SS against 595 and 100
   (signoff_05, tests/flat_timing.sh), with the top's registers at 599.3 to
   702.0 ps after every tap is delayed to the latest spine stop. Flat hold at
