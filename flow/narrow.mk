@@ -32,7 +32,7 @@ narrow_route_inputs = $(NARROW_TILE)/5_cts.odb $(NARROW_TILE)/5_cts.sdc $(CONSTR
   flow/route.tcl flow/$(TOP)/route_steps.tcl $(narrow_level)
 narrow_route_base = $(abstract_views)
 narrow_eco_inputs = $(NARROW_TILE)/6_route.odb $(NARROW_TILE)/6_route.sdc $(NARROW_TILE)/6_route.spef \
-  $(CONSTRAINTS)/$(TOP).sdc flow/eco.tcl $(wildcard flow/$(TOP)/eco_steps.tcl) $(narrow_level)
+  $(CONSTRAINTS)/$(TOP).sdc eco/narrow_eco.tcl flow/eco.tcl $(wildcard flow/$(TOP)/eco_steps.tcl) $(narrow_level)
 narrow_eco_base = $(abstract_views)
 narrow_final_inputs = $(NARROW_TILE)/6_eco.odb $(NARROW_TILE)/6_eco.sdc flow/finish.tcl flow/stream.py $(narrow_level)
 narrow_final_base = $(abstract_views) $(partition_gds)
@@ -80,7 +80,7 @@ $(NARROW_TILE)/6_route.odb $(NARROW_TILE)/6_route.sdc $(NARROW_TILE)/6_route.spe
 	@grep "^routed:" $(NARROW_TILE)/logs/6_route.log
 
 $(NARROW_TILE)/6_eco.odb $(NARROW_TILE)/6_eco.sdc $(NARROW_TILE)/6_eco.spef &: $(NARROW_TILE)/eco.digest
-	$(call narrow_stage,$(OPENROAD) -exit -no_init flow/eco.tcl,6_eco,$(NARROW_TILE)/6_eco.odb)
+	$(call narrow_stage,$(OPENROAD) -exit -no_init eco/narrow_eco.tcl,6_eco,$(NARROW_TILE)/6_eco.odb)
 	@touch $(NARROW_TILE)/6_eco.spef
 	@grep "^eco:" $(NARROW_TILE)/logs/6_eco.log
 
