@@ -60,3 +60,5 @@ views_02,gemv_tile,views,,,,,,,,"make views on the finished tile of route_tile_0
 narrow_03,gemv_tile_narrow,global route,-249.8,-31140.5,-34.2,0,,,39892,"narrow revision at 3 threads: 98 nets across the front end with pins over 75 um from both strips buffered in the north strip at the tree stage; global route 0 overflows in 20.6 min, 737 slew buffers; not routed in detail"
 eco_tile_03,gemv_tile,eco,-267.1,-39206.6,-5.8,0,0,,41548,"hold and slew ECO on route_tile_07 at 12 threads (flow/gemv_tile/eco_steps.tcl): 805 hold buffers, 7 slew buffers; seven router rounds 3582 to 0 markers; 1 h 38 min"
 signoff_05,gemv_tile,signoff,-267.7,-38360,-4.7,0,0,,,"partial sign-off of eco_tile_03 (function checks left out; DRC deck on its own, pass on 219 of 1092 windows): routing, lvs, ir, clocks pass; setup -267.7 ps, output setup -232.7 ps, hold FF -4.7 ps on 3 endpoints, 9 slew pins; flat insertion 702.0 ps, skew 102.7 ps at SS, flat hold FF -1.3 ps; summed IR VDD 1.655% VSS 1.496%; scan 12 of 12"
+rebuild_01,gemv_slice,route,18.5,0.0,11.1,0,0,,31522,"clean clone of f39c815 built by make at 4 threads; final.odb, final.def and final.v identical to those of slice_06"
+rebuild_01,gemv_front,route,-13.4,-20.2,5.3,0,0,,40988,"clean clone of f39c815 built by make at 4 threads; 6_eco.odb, final.odb, final.def and final.v identical to those of front_08"
