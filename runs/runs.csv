@@ -62,3 +62,7 @@ eco_tile_03,gemv_tile,eco,-267.1,-39206.6,-5.8,0,0,,41548,"hold and slew ECO on 
 signoff_05,gemv_tile,signoff,-267.7,-38360,-4.7,0,0,,,"partial sign-off of eco_tile_03 (function checks left out; DRC deck on its own, pass on 219 of 1092 windows): routing, lvs, ir, clocks pass; setup -267.7 ps, output setup -232.7 ps, hold FF -4.7 ps on 3 endpoints, 9 slew pins; flat insertion 702.0 ps, skew 102.7 ps at SS, flat hold FF -1.3 ps; summed IR VDD 1.655% VSS 1.496%; scan 12 of 12"
 rebuild_01,gemv_slice,route,18.5,0.0,11.1,0,0,,31522,"clean clone of f39c815 built by make at 4 threads; final.odb, final.def and final.v identical to those of slice_06"
 rebuild_01,gemv_front,route,-13.4,-20.2,5.3,0,0,,40988,"clean clone of f39c815 built by make at 4 threads; 6_eco.odb, final.odb, final.def and final.v identical to those of front_08"
+narrow_04,gemv_tile_narrow,route,-280.8,-32778.3,-61.7,0,0,,39892,"narrow_03's tree stage routed by flow/route.tcl at 11 threads by hand (ROUTE_SETUP_FLOOR=-300 ROUTE_HOLD_FLOOR=-50); seven router rounds 12729 to 0 markers, 2 h 19 min; 27 slew pins"
+narrow_04,gemv_tile_narrow,eco,-252.7,-34835.5,-15.4,0,0,,40711,"eco/narrow_eco.tcl at 11 threads: 16 slew nets buffered, 792 hold buffers, 11 delay cells; hold FF -46.1 to -15.4 ps; router 3906 to 0 markers; 1 h 25 min; finish at 12 threads; pins pass tools/compare_pins.py (1505 signal pins)"
+signoff_06,gemv_tile_narrow,signoff,-252.73,,-15.17,0,0,,,"partial sign-off of narrow_04 (DRC deck in a run of its own, function checks left out); machine shut down before the verdict: 12 checks read as passing, slack and electrical (4 pins, 328.4 ps) failed, the rest not read; outputs lost"
+views_03,gemv_tile_narrow,views,,,,,,,,"views of narrow_04's finished tile by flow/views.tcl by hand, each Liberty corner in a session of its own; FF model's max clock tree path 240.6 ps below its min 334.5 ps as in views_02; lost with the machine"
