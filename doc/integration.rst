@@ -15,8 +15,14 @@ slew ECO, finished and checked in run signoff_05, on the partitions of
 route_slice_06 and route_front_04. Its views were written from it by
 ``make views`` in run views_02. The tile is not signed off. In signoff_05 it
 misses setup (-267.7 ps at SS), hold (-4.7 ps at FF on 3 endpoints) and 9
-pin slews. The narrow revision has
-no layout yet, so no figure in this document applies to it.
+pin slews. The narrow revision was routed, given its own ECO and finished
+in run narrow_04, from the base's placement and netlists, and checked in the
+partial run signoff_06: it misses setup (-252.7 ps at SS), hold (-15.2 ps at
+FF on 6 endpoints) and 4 pin slews. Its views were written in run views_03.
+The figures below are the base's unless a row names the narrow revision.
+The databases, GDS and views of these runs were lost with the machine that
+made them; ``make gds``, ``make narrow`` and ``make views`` make them again
+from the committed scripts, which has not been done since.
 
 Pins
 ----
@@ -352,7 +358,7 @@ Revisions
      - Narrow
    * - Outline
      - 412.02 x 257.52 um (106,103 um2)
-     - 387.3 x 257.52 um (99,737 um2)
+     - 387.288 x 257.52 um (99,734 um2)
    * - Netlists of all three levels
      - synthesized netlists of the base
      - the same netlists
@@ -364,17 +370,36 @@ Revisions
      - the same order, heights and layer, at the new east edge
    * - Runs
      - route_tile_07 with its ECO, signoff_05, views_02
-     - global route only (narrow_02)
+     - narrow_04 (route, ECO, finish), signoff_06 (partial), views_03
+   * - Setup at SS, hold at FF
+     - -267.7 ps, -4.7 ps (3 endpoints) in signoff_05
+     - -252.7 ps, -15.2 ps (6 endpoints) in signoff_06
+   * - Pins over the slew limit at SS
+     - 9 (signoff_05)
+     - 4 (signoff_06)
+   * - ECO stage
+     - flow/eco.tcl with flow/gemv_tile/eco_steps.tcl
+     - eco/narrow_eco.tcl: the same, with a buffer for each net over the
+       slew limit and delay cells at the hold endpoints left by the repair
+   * - Partitions
+     - route_slice_06 and route_front_04
+     - the same layouts and views (not re-hardened)
 
-The narrow revision has no layout, views or figures yet. Its views will be
-written to their own folder in the same form as the base's once it is built.
+The narrow revision's views are written to ``build/views/narrow/gemv_tile/``
+in the same form as the base's (views_03). Its FF model shows the same
+anomaly as the base's: a maximum clock tree path of 240.6 ps below the
+minimum of 334.5 ps. Its pin coordinates were compared with the base's by
+``tools/compare_pins.py`` (1,505 signal pins, none moved but the east pins
+with the edge, run narrow_04). Its clock insertion delay and skew were not
+measured in flat timing.
 
 Views
 -----
 
 ``make views`` writes the views of each revision and level into
 ``build/views/<revision>/<level>/``. Those of the base tile were written in run
-views_02, and those of the partitions in views_01.
+views_02, those of the narrow tile in views_03, and those of the partitions
+in views_01.
 
 .. list-table::
    :header-rows: 1

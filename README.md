@@ -20,7 +20,12 @@ partitions are signed off (`SIGNOFF PASS`). The tile is not signed off. Its
 current layout (route_tile_07 with its ECO, checked in signoff_05) is clean
 in routing, lvs and the DRC deck and meets the drop and clock checks, but
 misses setup by 267.7 ps, hold by 4.7 ps at FF and the slew limit on 9 pins,
-which `signoff/pending` lists with their causes (see Status).
+which `signoff/pending` lists with their causes (see Status). The narrow
+revision was routed and finished to GDS (narrow_04) and misses setup by
+252.7 ps, hold by 15.2 ps at FF and the slew limit on 4 pins in a partial
+sign-off run (signoff_06); it is not signed off either. The layouts of these
+runs were lost with the machine that made them, and no later run has made
+them again.
 
 ## Rows per slice
 
@@ -58,8 +63,8 @@ timing views, which are typical only, are estimates.
 | DRC, LVS | clean | slice and front end pass; tile: routing 0 violations and lvs clean; DRC deck passes (219 of 1,092 windows) | signoff_02 (partitions); tile signoff_05 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, tile 12 of 12 (with the partitions' netlists) | tests/scan/run.py on signoff_05's netlists |
 | Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py in signoff_02, again with signoff_04 |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), on route_tile_07's placement through global route: overflow 0, setup -249.8 ps at SS, hold -34.2 ps at FF; not routed in detail | narrow_03 (pins: narrow_01, `tools/compare_pins.py`, 1,505 signal pins) |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | base: written for every level, the tile's from route_tile_07 after its ECO; one extraction serves all three corners (the kit's rules hold one model); the tile's FF view gives clk a max clock tree path below its min; narrow: none yet | views_01 (partitions), views_02 (tile) |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from route_tile_07's placement, routed with 0 markers and finished to GDS; setup -252.7 ps at SS, hold -15.2 ps at FF (6 endpoints), 4 slew pins; in a partial sign-off run 12 checks pass, slack and electrical fail and the rest were not read; pins pass (1,505 signal pins) | narrow_04, signoff_06 (partial) |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | base: written for every level, the tile's from route_tile_07 after its ECO; one extraction serves all three corners (the kit's rules hold one model); the tile's FF view gives clk a max clock tree path below its min; narrow: the tile's, with the same FF anomaly; the partitions' are the base's | views_01 (partitions), views_02 (tile), views_03 (narrow tile) |
 | Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW, tile 197.0 mW with the partitions (estimates, typical-only SRAM views) | signoff_02 |
 
 ## Using it
@@ -141,7 +146,14 @@ Since signoff_03, and not yet in a full `make signoff` run:
   views_02, described in doc/integration.rst.
 - The narrow revision gives each net across the front end whose pins lie far
   from both strips a buffer in the north strip, and then routes globally
-  with no overflow (runs/narrow_03; 848 overflows before).
+  with no overflow (runs/narrow_03; 848 overflows before). Its own ECO stage
+  (eco/narrow_eco.tcl) buffers each net over the slew limit on the extracted
+  layout and puts delay cells at the hold endpoints that the repair leaves.
+  Routed, ECO'd and finished so, its pins pass the comparison with the
+  base's (runs/narrow_04).
+- Both partitions, rebuilt by make from a clean clone at 4 threads, gave
+  databases byte-identical to those that slice_06 and front_08 signed off
+  (runs/rebuild_01.rst).
 
 Open, with the runs that show them (each tile miss is a row of
 `signoff/pending`). The tile is not signed off.
@@ -165,7 +177,15 @@ Open, with the runs that show them (each tile miss is a row of
 - The tile's sign-off runs of this layout left out the bench, coverage,
   mutants, gate-level bench and RTL proof, and its figures are not recorded
   in `runs/signoff.csv`, which takes a whole run with `--record`.
-- The narrow revision has no detailed route, GDS, views or sign-off run.
+- The narrow revision misses setup (-252.7 ps at SS, the base's paths),
+  hold (-15.2 ps at FF on 6 weight-skid inputs) and the slew limit on 4 pins
+  in the partial run signoff_06, whose other checks (antenna, ir, lvs,
+  clocks, sdc, constrained, exceptions, goals, the DRC deck) were not read
+  before the machine was shut down. Each miss is a row of `signoff/pending`.
+- The routed databases, GDS and views of route_tile_07, narrow_04 and their
+  views were lost with the machine that made them, and have not been made
+  again by make. The tile's ECO with the narrow revision's slew and hold
+  steps has not been run on the base to its end.
 - The routed slice is 1.6 points over its 46% utilization (47.57%), which the
   floorplan check reports on its final database and `signoff/pending` lists.
   Holding 46% needs a slice about 131.8 um wide (runs/route_slice_05).
