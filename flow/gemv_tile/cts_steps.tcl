@@ -364,7 +364,8 @@ proc tree_before {} {
 
     # spine
     # South from the port, up the west and east strips and both channels, then
-    # along the north strip and across the middle channels.
+    # along the north strip and across the middle channels from the strip or
+    # channel nearest the port.
     spine_line spine_south $port_net [list [list $port_x $port_y] [list $port_x $south_line] \
       [list $east_line $south_line]]
     spine_line spine_west [spine_stop_near $west_line $south_line] \
@@ -383,8 +384,14 @@ proc tree_before {} {
     spine_line spine_north_east $north_start [list [list [lindex $channel_lines 1] $north_line] [list $east_line $north_line]]
     spine_line spine_middle_west [spine_stop_near $west_line $middle_line] \
       [list [list $west_line $middle_line] [list [lindex $channel_lines 0] $middle_line]]
-    spine_line spine_middle_east [spine_stop_near $east_line $middle_line] \
-      [list [list $east_line $middle_line] [list [lindex $channel_lines 1] $middle_line]]
+    # The east half of the middle channel is fed from the east channel's
+    # stop, not from the east strip: fed from the strip, its stops were the
+    # last of the spine (451.5 ps at SS on placement parasitics, after about
+    # 645 um of spine for a point 375 um from the port), and every tap was
+    # delayed to them. Fed from the channel, the latest stop came 96 ps
+    # earlier (run cts_tile_08).
+    spine_line spine_middle_east [spine_stop_near [lindex $channel_lines 1] $middle_line] \
+      [list [list [lindex $channel_lines 1] $middle_line] [list $east_line $middle_line]]
 
     # clock gates by stop
     # A gated bank can spread along a whole strip, and the tree below its gate
