@@ -118,6 +118,78 @@ proc tree_after {} {
     estimate_parasitics -placement
     source /opt/signoff/sdc.tcl
 
+    # tap trim
+    # Every tap is delayed to the latest spine stop ahead of the tree builder,
+    # which then makes the tree below it. A tap whose latest register comes in
+    # after the 80th percentile of the top's registers (a deep gated bank,
+    # such as the adder tree's) gives up delay buffers ahead of it, so that
+    # its latest register meets that percentile; the leaf balance below then
+    # delays its earlier branches again. The adder tree's gated banks came in
+    # about 30 ps after the rest, and with the trim the latest register of
+    # the tree stage went from 596.7 to 572.5 ps at SS (run cts_tile_08).
+    set tap_of {}
+    set tap_latest {}
+    set all {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      set latency [expr {[dict get $corners SS] * 1e12}]
+      lappend all $latency
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set name [$driver getName]
+        if {[string match clkbuf_tap* $name]} {
+          if {![dict exists $tap_latest $name] || [dict get $tap_latest $name] < $latency} {
+            dict set tap_latest $name $latency
+          }
+          break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || $input eq ""} {
+          set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL" || $input eq ""} {
+          break
+        }
+        set net [$input getNet]
+      }
+    }
+    set all [lsort -real $all]
+    set target [lindex $all [expr {int(0.8 * ([llength $all] - 1))}]]
+    set trimmed 0
+    dict for {name latest} $tap_latest {
+      set count 0
+      while {[$block findInst clkdelay_${name}_$count] ne "NULL"} {
+        incr count
+      }
+      set remove [expr {min($count, int(round(($latest - $target) / 17.0)))}]
+      if {$remove < 1} {
+        continue
+      }
+      set tap_input [[$block findInst $name] findITerm A]
+      set first [expr {$count - $remove}]
+      set feed [[[$block findInst clkdelay_${name}_$first] findITerm A] getNet]
+      $tap_input disconnect
+      for {set index $first} {$index < $count} {incr index} {
+        set buffer [$block findInst clkdelay_${name}_$index]
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+      }
+      $tap_input connect $feed
+      puts [format "clock balance: %s latest register %.1f ps, %d of %d delay buffers removed" $name $latest $remove $count]
+      incr trimmed $remove
+    }
+    puts [format "clock balance: %d tap delay buffers removed toward %.1f ps (SS)" $trimmed $target]
+    estimate_parasitics -placement
+
     # leaf balance
     # The tree builder pads its branches to its own estimate. The top's
     # ungated leaves came in 60 to 80 ps ahead of the gated ones, and gated
