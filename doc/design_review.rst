@@ -382,3 +382,96 @@ the runs that led to the change (route_tile_07). Findings D17 to D24 follow.
      - None needed. Chains are stitched at the tree stage, after placement,
        by location within each gate's bank (Scan and clock gating).
      - plan text
+
+Spine feed and tap trim
+-----------------------
+
+The changed subsection of the plan (Clock distribution: the feed of the
+middle channel's east half, the tap trim and the budget column of
+cts_tile_08) was read against the requirements and the plan's floorplan by
+one reviewer who had no part in it and was given only those. The reading came
+after the tree-stage trial that led to the change (cts_tile_08) and before
+the routed tile. Findings D25 to D33 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D25
+     - The north-east junction is still 645 um of spine from the port, so a
+       tap there would arrive near 480 ps and its registers near 685 ps,
+       which the trim cannot pull in.
+     - high
+     - None needed. No register of the top lies at the north-east end: on
+       the tree stage of cts_tile_08 the stops there drive no tap, and the
+       latest stop with a tap comes at 383.0 ps. The plan now says the
+       latest stop that carries a tap.
+     - cts_tile_08
+   * - D26
+     - The new column gives no skew margin, and its insertion row leads with
+       the top's +22.5 ps where the front end's bound is -22.4 ps.
+     - high
+     - The row now leads with the bound. The stage line's range spans the
+       partitions' pins with their views' insertion, so it gives no skew;
+       skew is read in flat timing on the routed tile.
+     - open: flat timing of the routed tile
+   * - D27
+     - The leaf balance pads a branch by the distance from its mean to the
+       80th percentile, so a trimmed gated bank with a wide spread can be
+       padded back past the percentile.
+     - medium
+     - Not changed yet. On the tree stage of cts_tile_08 the adder tree's
+       banks left the latest 1% of the top's registers (the result FIFO now
+       holds it), with the 99th percentile 8 ps above the 90th. Capping the
+       padding at the percentile less the branch's latest register is the
+       fix if flat timing shows the tail again.
+     - cts_tile_08; open: flat timing
+   * - D28
+     - A trimmed tap moves its gates and banks earlier, so enables and paths
+       into the banks lose setup and paths out of them lose hold at FF.
+     - medium
+     - The tree stage repairs hold at FF after the trim and balance (hold
+       +10.7 ps at SS, +9.5 ps at FF). Setup lost 23 ps on the tree stage,
+       which was accepted against the insertion gained.
+     - cts_tile_08; slack at sign-off
+   * - D29
+     - The partitions are balanced on their views' mid insertion, so the
+       front end's latest register can reach 617.4 ps, and its own tree
+       spread leaves little of the 100 ps skew.
+     - high
+     - Read the front end's registers in flat timing on the routed tile. If
+       they set the limit, the delay at the port is set from the flat window
+       (latest register at most 595 ps) in place of the means.
+     - open: flat timing of the routed tile
+   * - D30
+     - Balance is done at SS with buffers, which speed up more than wire at
+       FF, so padded branches come early at FF.
+     - medium
+     - Flat skew is read at FF as well as SS on the routed tile.
+     - open: flat timing at FF
+   * - D31
+     - The new feed runs from the east channel across the blocked bus turn
+       at x 251.1 to 263.1 um.
+     - low
+     - Its stops stand at x 320.2 and 385.0 um, east of the block, and only
+       its wire crosses. The crossing is read on global routes.
+     - route stage of the routed tile
+   * - D32
+     - The table's sums do not match: 330.5 + 287 is 617.5, and 656.9 - 502.0
+       is 154.9.
+     - low
+     - None needed. The front end's longest path is 286.9 ps, and the
+       routed skew of 155.0 ps was measured on unrounded arrivals.
+     - plan text
+   * - D33
+     - The table gives no skew at the port registers.
+     - low
+     - That skew is the sign-off clocks check (port skew), read on the
+       routed tile.
+     - clocks at sign-off
+
