@@ -14,3 +14,12 @@ set eco_setup_repair 0
 set eco_design_repair 1
 set eco_global_route 1
 set eco_limits {-max_iterations 1000}
+
+# router threads
+# As in the route stage, the router runs at 12 threads whatever THREADS says,
+# so that its rounds repeat at one count.
+rename ::detailed_route ::detailed_route_at_threads
+proc ::detailed_route {args} {
+  set_thread_count 12
+  ::detailed_route_at_threads {*}$args
+}
