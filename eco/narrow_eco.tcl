@@ -1,266 +1,3 @@
-# The narrow revision's ECO stage is the tile's (flow/eco.tcl with the tile's
-# settings in flow/gemv_tile/eco_steps.tcl), with two steps of its own for
-# the misses that the tile's ECO left on the base (runs/route_tile_07.rst,
-# eco_tile_03 and signoff_05):
-# - Slews over the limit on extracted parasitics that its slew repair, which
-#   builds on global routes, did not see: 9 pins on 7 nets, the worst 472.9 ps
-#   against 320 at SS on a net from the west vertical channel to the east one,
-#   which the router takes round the front end through the north strip with
-#   no repeater.
-# - Hold misses of 1.8 to 5.6 ps at FF on three input registers, which
-#   repair_timing left (RSZ-0064) though they have 135 to 215 ps of setup
-#   slack.
-# A trial of both steps on the base's ECO'd layout, through its repairs and
-# legalisation, buffered the 7 nets and left one hold endpoint to the delay
-# cells (runs/narrow_04.rst).
-# Only buffers and delay cells are added, so the netlist's function is
-# unchanged. The steps report each cell that they add.
-
-# a buffer by odb
-# The cell and its net are made in odb, as the tree stage's strip buffers are.
-# The cell drives the given loads (pairs of ITerm and name) and is legalised
-# with the repair's cells.
-proc place_buffer {master_name name net_name driver loads x y} {
-  global block dbu
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 90 "narrow eco: no cell $master_name"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $net_name]
-  set source [$driver getNet]
-  foreach {iterm load_name} $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  foreach mterm [$master getMTerms] {
-    set type [$mterm getSigType]
-    if {$type eq "POWER" || $type eq "GROUND"} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      [$inst findITerm [$mterm getName]] connect $source
-    } else {
-      [$inst findITerm [$mterm getName]] connect $net
-    }
-  }
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# slews on extracted parasitics
-# Ahead of the tile's repairs, each net with a pin over the slew limit gets a
-# buffer that drives the pins over the limit (all loads where the driver's own
-# pin is over). A net from one side of the front end to the other gets it in
-# the strip that its route passes, at the front end's middle, and it drives the
-# loads on the far side; any other net gets it halfway from its driver to those
-# loads.
-proc narrow_slew_buffers {} {
-  global block dbu
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::teeStringEnd]
-  set nets {}
-  foreach {line pin_name limit slew} [regexp -all -inline -line \
-    {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $text] {
-    set pin [get_pins $pin_name]
-    if {$pin eq ""} {
-      utl::error FLW 80 "narrow eco: slew report names $pin_name, which is no pin"
-    }
-    set net [lindex [get_nets -of_objects $pin] 0]
-    dict lappend nets [get_full_name $net] $pin_name
-    set net_objects([get_full_name $net]) $net
-  }
-  if {[regexp -line {VIOLATED} $text] && [dict size $nets] == 0} {
-    utl::error FLW 81 "narrow eco: slew report not read"
-  }
-
-  set front [[$block findInst u_front] getBBox]
-  set core [$block getCoreArea]
-  set front_middle [expr {([$front xMin] + [$front xMax]) / 2.0 / $dbu}]
-  set north_y [expr {([$front yMax] + [$core yMax]) / 2.0 / $dbu}]
-  set south_y [expr {([$core yMin] + [$front yMin]) / 2.0 / $dbu}]
-  set index 0
-  dict for {net_name pin_names} $nets {
-    # STA names the pins, since odb would want the names' brackets escaped
-    set net $net_objects($net_name)
-    set driver ""
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} {
-        continue
-      }
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        set driver_name [get_full_name $pin]
-      } else {
-        lappend loads $iterm [get_full_name $pin]
-      }
-    }
-    if {$driver eq ""} {
-      utl::warn FLW 82 "narrow eco: $net_name has no driving cell pin and keeps its slew"
-      continue
-    }
-    set far {}
-    foreach {iterm name} $loads {
-      if {$driver_name in $pin_names || $name in $pin_names} {
-        lappend far $iterm $name
-      }
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set side [expr {$driver_x < [$front xMin] ? "west" : ($driver_x > [$front xMax] ? "east" : "")}]
-    set low [expr {$driver_y}]
-    set high [expr {$driver_y}]
-    set sum_x 0.0
-    set sum_y 0.0
-    set across {}
-    foreach {iterm name} $far {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      set low [expr {min($low, $y)}]
-      set high [expr {max($high, $y)}]
-      if {($side eq "west" && $x > [$front xMax]) || ($side eq "east" && $x < [$front xMin])} {
-        lappend across $iterm $name
-      }
-    }
-    if {$across ne {}} {
-      # the strip nearer to the pins, which the router takes
-      set far $across
-      set x $front_middle
-      set y [expr {([$front yMax] - $high < $low - [$front yMin]) ? $north_y : $south_y}]
-      set master BUFx12f_ASAP7_75t_R
-    } else {
-      set x [expr {($driver_x + $sum_x / [llength $far] * 2) / 2.0 / $dbu}]
-      set y [expr {($driver_y + $sum_y / [llength $far] * 2) / 2.0 / $dbu}]
-      set master BUFx4f_ASAP7_75t_R
-    }
-    lappend ::narrow_slew_cells [place_buffer $master narrow_slew_$index narrow_slew_net_$index \
-      $driver $far $x $y]
-    utl::info FLW 83 [format "narrow eco: %s %s on %s, %d loads, at %.1f %.1f um" \
-      $master narrow_slew_$index $net_name [expr {[llength $far] / 2}] $x $y]
-    incr index
-  }
-  utl::info FLW 84 "narrow eco: $index nets over the slew limit buffered"
-  return $index
-}
-
-# hold left by the repair
-# After the tile's hold repair, each endpoint still under the hold floor at
-# either corner, with setup slack to spare, gets delay cells at its own pin,
-# one at a time up to three, each re-timed. An endpoint without the setup
-# slack is reported and left.
-proc narrow_hold_cells {} {
-  global block dbu hold_floor
-  set index 0
-  set kept {}
-  for {set round 1} {$round <= 3} {incr round} {
-    set ends {}
-    foreach scene {FF SS} {
-      set found {}
-      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 \
-        -endpoint_path_count 1 -slack_max $hold_floor] {
-        lappend found [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
-      }
-      foreach {pin_name slack} $found {
-        if {![dict exists $ends $pin_name] || $slack < [dict get $ends $pin_name]} {
-          dict set ends $pin_name $slack
-        }
-      }
-    }
-    if {[dict size $ends] <= [llength $kept]} {
-      break
-    }
-    dict for {pin_name slack} $ends {
-      if {$pin_name in $kept} {
-        continue
-      }
-      set pin [get_pins -quiet $pin_name]
-      if {$pin eq ""} {
-        utl::warn FLW 89 [format "narrow eco: port %s short of hold by %.1f ps keeps it" \
-          $pin_name [expr {$hold_floor - $slack}]]
-        lappend kept $pin_name
-        continue
-      }
-      set setup [get_property $pin slack_max]
-      if {$setup < 50.0} {
-        utl::warn FLW 85 [format "narrow eco: %s short of hold by %.1f ps keeps it, with %.1f ps of setup" \
-          $pin_name [expr {$hold_floor - $slack}] $setup]
-        lappend kept $pin_name
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [[$iterm getInst] getLocation] x y
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        }
-      }
-      if {$driver eq ""} {
-        utl::warn FLW 91 [format "narrow eco: %s short of hold by %.1f ps has no driving cell pin and keeps it" \
-          $pin_name [expr {$hold_floor - $slack}]]
-        lappend kept $pin_name
-        continue
-      }
-      place_buffer HB1xp67_ASAP7_75t_R narrow_hold_$index narrow_hold_net_$index $driver \
-        [list $iterm $pin_name] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-      utl::info FLW 86 [format "narrow eco: narrow_hold_%d at %s, hold %.1f ps, setup %.1f ps" \
-        $index $pin_name $slack $setup]
-      incr index
-    }
-  }
-  utl::info FLW 87 "narrow eco: $index delay cells for hold left by the repair"
-  return $index
-}
-
-# The slew step runs as the ECO's own eco_before. Its cells are routed only if
-# the ECO's repair pass runs, which it does when hold or electrical misses
-# remain; if it would not, the stage stops rather than leave them unrouted.
-proc eco_before {} {
-  global before eco_design_repair
-  set buffers [narrow_slew_buffers]
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
-  if {$buffers > 0 && min([dict get $before hold_SS_ps], [dict get $before hold_FF_ps]) >= 1.0
-      && !($eco_design_repair && $misses > 0)} {
-    utl::error FLW 88 "narrow eco: $buffers slew buffers but no repair pass to route them"
-  }
-}
-
-# In a trial on the base, the ECO's global route of every net, run after the
-# slew step's edits, left the clock nets without their extracted parasitics
-# (hold at SS from +18.5 to -101.5 ps, the tree's stages with no wire delay).
-# Without the edits it leaves them, and reading the extracted parasitics again
-# after it restored the figures. So they are read again after that route.
-rename global_route global_route_tile
-proc global_route {args} {
-  uplevel 1 [list global_route_tile {*}$args]
-  if {"-allow_congestion" in $args && $::narrow_slew_cells ne {}} {
-    foreach corner {SS FF} {
-      read_spef -corner $corner $::route_spef
-    }
-    utl::info FLW 92 [format "narrow eco: extracted parasitics read again after the global route, hold SS %.1f FF %.1f ps" \
-      [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
-  }
-}
-
-# The hold step runs once, after the repairs and ahead of their legalisation.
-# The ECO locks every placed cell ahead of its repairs, the slew step's too,
-# so those are freed here to be legalised with the rest.
-set narrow_slew_cells {}
-rename detailed_placement detailed_placement_tile
-proc detailed_placement {args} {
-  if {![info exists ::narrow_hold_done]} {
-    set ::narrow_hold_done 1
-    narrow_hold_cells
-    foreach inst $::narrow_slew_cells {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  uplevel 1 [list detailed_placement_tile {*}$args]
-}
-
+# The narrow revision's ECO stage is the tile's: flow/eco.tcl with the tile's
+# settings and its slew and hold steps (flow/gemv_tile/eco_steps.tcl).
 source $::env(FLOW_DIR)/eco.tcl

@@ -32,7 +32,7 @@ narrow_route_inputs = $(NARROW_TILE)/5_cts.odb $(NARROW_TILE)/5_cts.sdc $(CONSTR
   flow/route.tcl flow/$(TOP)/route_steps.tcl $(narrow_level)
 narrow_route_base = $(abstract_views)
 narrow_eco_inputs = $(NARROW_TILE)/6_route.odb $(NARROW_TILE)/6_route.sdc $(NARROW_TILE)/6_route.spef \
-  $(CONSTRAINTS)/$(TOP).sdc eco/narrow_eco.tcl flow/eco.tcl $(wildcard flow/$(TOP)/eco_steps.tcl) $(narrow_level)
+  $(CONSTRAINTS)/$(TOP).sdc eco/narrow_eco.tcl flow/eco.tcl $(wildcard flow/$(TOP)/eco_*.tcl) $(narrow_level)
 narrow_eco_base = $(abstract_views)
 narrow_final_inputs = $(NARROW_TILE)/6_eco.odb $(NARROW_TILE)/6_eco.sdc flow/finish.tcl flow/stream.py $(narrow_level)
 narrow_final_base = $(abstract_views) $(partition_gds)

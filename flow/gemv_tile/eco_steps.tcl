@@ -23,3 +23,6 @@ proc ::detailed_route {args} {
   set_thread_count 12
   ::detailed_route_at_threads {*}$args
 }
+
+# slew and hold steps
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco_slew_hold.tcl
