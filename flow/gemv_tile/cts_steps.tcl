@@ -56,8 +56,8 @@ proc clock_trunk {prefix input points} {
 }
 
 # insertion delay of a partition's view at the slow corner, midway between
-# its shortest and longest internal clock path
-proc view_insertion {master} {
+# its shortest and longest internal clock path, or the longest alone
+proc view_insertion {master {which mid}} {
   set file [open $::env(BUILD_DIR)/$master/${master}_slow.lib]
   set text [read $file]
   close $file
@@ -68,6 +68,9 @@ proc view_insertion {master} {
       utl::error FLW 70 "no ${kind}_clock_tree_path in the slow view of $master"
     }
     lappend values $value
+  }
+  if {$which eq "max"} {
+    return [lindex $values 1]
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
@@ -280,16 +283,20 @@ proc tree_after {} {
     # side that comes in early gets delay buffers ahead of it, beside the port.
     set top_sum 0.0
     set top_count 0
+    set top_latest 0.0
     set partition_sum 0.0
     set partition_count 0
+    set partition_latest 0.0
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
       set master [[[$pin instance] cell] name]
       set latency [expr {[dict get $corners SS] * 1e12}]
       if {$master in $partitions} {
         set partition_sum [expr {$partition_sum + $latency + [view_insertion $master]}]
+        set partition_latest [expr {max($partition_latest, $latency + [view_insertion $master max])}]
         incr partition_count
       } else {
         set top_sum [expr {$top_sum + $latency}]
+        set top_latest [expr {max($top_latest, $latency)}]
         incr top_count
       }
     }
@@ -302,6 +309,16 @@ proc tree_after {} {
     puts [format "clock balance: top registers %.1f ps, partition registers %.1f ps (SS)" $top_mean $partition_mean]
 
     set count [expr {int(round(abs($difference) / $delay_step))}]
+
+    # The partitions are delayed no further than their longest view path
+    # allows against the top's latest register, since the flat insertion
+    # limit binds at the latest register of either.
+    if {$difference > 0} {
+      set room [expr {int(floor(($top_latest - $partition_latest) / $delay_step))}]
+      set count [expr {max(0, min($count, $room))}]
+      puts [format "clock balance: latest top register %.1f ps, partition bound %.1f ps (SS)" \
+        $top_latest $partition_latest]
+    }
     if {$count > 0} {
       set late_loads {}
       foreach iterm [$port_net getITerms] {
