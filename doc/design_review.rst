@@ -444,10 +444,12 @@ the routed tile. Findings D25 to D33 follow.
        front end's latest register can reach 617.4 ps, and its own tree
        spread leaves little of the 100 ps skew.
      - high
-     - Read the front end's registers in flat timing on the routed tile. If
-       they set the limit, the delay at the port is set from the flat window
-       (latest register at most 595 ps) in place of the means.
-     - open: flat timing of the routed tile
+     - The delay at the port is now capped so that each partition's pin
+       arrival plus its view's longest clock tree path stays at or below the
+       top's latest register, which left the trunk undelayed (front end's
+       pin at 291.9 ps against 330.5). The front end's registers are read
+       in flat timing on the routed tile.
+     - cts_tile_08; open: flat timing of the routed tile
    * - D30
      - Balance is done at SS with buffers, which speed up more than wire at
        FF, so padded branches come early at FF.

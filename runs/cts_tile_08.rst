@@ -94,12 +94,25 @@ latest register is the flat insertion delay's limit and the tree stage's
 setup misses were not the routed tile's (route_tile_07 missed on activation
 inputs and scan outputs).
 
-Not yet known
--------------
+Partition delay cap
+-------------------
 
-The front end's clock pin now comes at 330.5 ps, and its timing view's
-longest clock tree path is 286.9 ps, so the front end's latest register may
-reach 617 ps, over the 595 ps limit, where the top's reaches 572.5 ps. Only
-flat timing on the routed tile tells, since the view's longest path bounds
-the front end's registers from above. The routed figures follow in the
-tile's next route record.
+With both changes the front end's clock pin came at 330.5 ps, and its
+timing view's longest clock tree path is 286.9 ps, so its latest register
+could reach 617 ps, over the 595 ps limit, where the top's reached 572.5 ps.
+The one delay buffer that the balance still put ahead of the partitions'
+trunk served only the means. The balance now delays the trunk no further
+than keeps each partition's pin arrival plus its view's longest path at or
+below the top's latest register (commit 88abb4f). Run by make at 4
+threads on the same placement::
+
+    clock balance: top registers 551.4 ps, partition registers 530.5 ps (SS)
+    clock balance: latest top register 563.7 ps, partition bound 578.8 ps (SS)
+    cts: setup SS -56.5 / -486.5 ps, FF 130.2 ps, hold SS 10.4 FF 9.4 ps, register latency SS 291.9 to 572.0 ps, cells 39478
+
+The bound left no room, so the trunk is undelayed and the front end's pin
+comes at 291.9 ps. The earlier partitions cost 153 ps of setup TNS on the
+tree stage, on paths between the top and the partitions. The view's longest
+path is an upper bound, and only flat timing on the routed tile gives the
+partitions' registers; the routed figures follow in the tile's next route
+record.

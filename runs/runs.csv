@@ -66,6 +66,6 @@ narrow_04,gemv_tile_narrow,route,-280.8,-32778.3,-61.7,0,0,,39892,"narrow_03's t
 narrow_04,gemv_tile_narrow,eco,-252.7,-34835.5,-15.4,0,0,,40711,"eco/narrow_eco.tcl at 11 threads: 16 slew nets buffered, 792 hold buffers, 11 delay cells; hold FF -46.1 to -15.4 ps; router 3906 to 0 markers; 1 h 25 min; finish at 12 threads; pins pass tools/compare_pins.py (1505 signal pins)"
 signoff_06,gemv_tile_narrow,signoff,-252.73,,-15.17,0,0,,,"partial sign-off of narrow_04 (DRC deck in a run of its own, function checks left out); machine shut down before the verdict: 12 checks read as passing, slack and electrical (4 pins, 328.4 ps) failed, the rest not read; outputs lost"
 views_03,gemv_tile_narrow,views,,,,,,,,"views of narrow_04's finished tile by flow/views.tcl by hand, each Liberty corner in a session of its own; FF model's max clock tree path 240.6 ps below its min 334.5 ps as in views_02; lost with the machine"
-cts_tile_08,gemv_tile,cts,-56.2,-333.5,9.5,,,,39473,"spine feed of the middle channel east half from the east channel (latest stop 478.7 to 383.0 ps) and tap trim toward the 80th percentile; register latency 308.9 to 572.5 ps at SS (405.4 to 693.5 before); trials at 3 threads on the placement of route_tile_07 rebuilt by make at 4 threads, which repeated its placement and tree-stage lines"
+cts_tile_08,gemv_tile,cts,-56.5,-486.5,9.4,,,,39478,"spine feed of the middle channel east half from the east channel (latest stop 478.7 to 383.0 ps) and tap trim toward the 80th percentile; register latency 291.9 to 572.0 ps at SS (405.4 to 693.5 before) with the partitions' trunk undelayed by the new bound; trials at 3 threads on the placement of route_tile_07 rebuilt by make at 4 threads, which repeated its placement and tree-stage lines"
 release_01,gemv_slice,signoff,2.0,0.0,5.9,0,0,3902.9,,"signoff run --release on a make rebuild at 4 threads (c43b4ad) on a replaced machine; SIGNOFF PASS (28 checks); record check within runs/signoff.csv"
 release_01,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,,"signoff run --release on a make rebuild at 4 threads (c43b4ad) on a replaced machine; SIGNOFF PASS (28 checks); record check within runs/signoff.csv"
