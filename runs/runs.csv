@@ -69,3 +69,6 @@ views_03,gemv_tile_narrow,views,,,,,,,,"views of narrow_04's finished tile by fl
 cts_tile_08,gemv_tile,cts,-56.5,-486.5,9.4,,,,39478,"spine feed of the middle channel east half from the east channel (latest stop 478.7 to 383.0 ps) and tap trim toward the 80th percentile; register latency 291.9 to 572.0 ps at SS (405.4 to 693.5 before) with the partitions' trunk undelayed by the new bound; trials at 3 threads on the placement of route_tile_07 rebuilt by make at 4 threads, which repeated its placement and tree-stage lines"
 release_01,gemv_slice,signoff,2.0,0.0,5.9,0,0,3902.9,,"signoff run --release on a make rebuild at 4 threads (c43b4ad) on a replaced machine; SIGNOFF PASS (28 checks); record check within runs/signoff.csv"
 release_01,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,,"signoff run --release on a make rebuild at 4 threads (c43b4ad) on a replaced machine; SIGNOFF PASS (28 checks); record check within runs/signoff.csv"
+route_tile_09,gemv_tile,route,-204.6,-19861.6,-18.8,0,53,,40435,"make THREADS=4 on route_tile_07's placement with the clock of cts_tile_08; global route 0 overflows in 8.4 min; router 12660 to 53 markers in seven rounds; 102 min"
+route_tile_09,gemv_tile,eco,-205.0,-19238.9,6.6,0,0,,40698,"tile ECO with the slew and hold steps: 12 slew nets buffered, 251 hold buffers, no delay cells; router 2166 to 0 in ten rounds; flat insertion 570.9 ps and skew 82.9 ps at SS (62.3 ps at FF), flat setup -215.6 ps, flat hold -1.2 ps at FF"
+narrow_05,gemv_tile_narrow,eco,-247.6,-24776.6,-0.3,0,0,,,"make THREADS=4 final-narrow on the clock of cts_tile_08 and the tile's ECO with its slew and hold steps: routed -246.0 ps, hold FF -57.9 ps, 7 markers; ECO 14 slew nets, 559 hold buffers, 5 delay cells, 0 markers; pins pass (1505 signal pins)"

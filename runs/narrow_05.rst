@@ -1,0 +1,51 @@
+Narrow revision by make on the new tile clock
+=============================================
+
+The narrow revision was built by ``make THREADS=4 final-narrow`` from the
+base's placement, after the tile clock changes of cts_tile_08 (spine feed,
+tap trim, partition delay bound) and with the tile's ECO, which now carries
+the slew and hold steps first written for the revision (narrow_04). Every
+stage ran through make, the routers at 12 threads, side by side with the
+base's stages. Its floorplan, grid and placement repeated narrow_03's.
+
+::
+
+    cts: setup SS -229.7 / -14424.7 ps, FF 133.3 ps, hold SS 10.2 FF 8.9 ps, register latency SS 291.9 to 589.7 ps, cells 39183
+    routed: setup SS -246.0 / -24478.1 ps, FF 34.0 ps, hold SS -10.0 FF -57.9 ps, register latency SS 308.0 to 599.8 ps, overflow 0, drc 7, cells 39987
+    eco: 14 nets over the slew limit buffered
+    eco: extracted parasitics read again after the global route, hold SS -13.8 FF -54.1 ps
+    [INFO RSZ-0032] Inserted 559 hold buffers.
+    eco: 5 delay cells for hold left by the repair
+    eco: hold FF -54.1 -> -0.3 ps, SS -13.8 -> 3.1 ps, setup SS -246.0 -> -247.6 ps (TNS -24776.6), FF 33.3 -> 53.2 ps, cells added 578, drc 0
+
+The route stage's router left 7 markers after its seven rounds (12,262 to
+7), and the ECO's router took them to 0 in nine rounds. The stages took 88
+minutes (route) and 61 minutes (ECO), with the base's routers running at
+the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage lines)
+     - narrow_04
+     - narrow_05
+   * - tree stage, register latency at SS (ps)
+     - 373.1 to 670.8
+     - 291.9 to 589.7
+   * - routed setup SS WNS / TNS (ps)
+     - -280.8 / -32778.3
+     - -246.0 / -24478.1
+   * - after the ECO, setup SS (ps)
+     - -252.7
+     - -247.6
+   * - after the ECO, hold FF (ps)
+     - -15.4
+     - -0.3
+   * - hold buffers, delay cells
+     - 792, 11
+     - 559, 5
+   * - router markers after the ECO
+     - 0
+     - 0
+
+.. image:: narrow_05.png
