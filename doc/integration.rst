@@ -21,8 +21,13 @@ partial run signoff_06: it misses setup (-252.7 ps at SS), hold (-15.2 ps at
 FF on 6 endpoints) and 4 pin slews. Its views were written in run views_03.
 The figures below are the base's unless a row names the narrow revision.
 The databases, GDS and views of these runs were lost with the machine that
-made them; ``make gds``, ``make narrow`` and ``make views`` make them again
-from the committed scripts, which has not been done since.
+made them. Both revisions were then built again by make on a changed clock
+and ECO (route_tile_09 and narrow_05, checked in signoff_07 and signoff_08):
+the base misses setup by 205.0 ps at SS and passes hold, and the narrow
+revision misses setup by 247.6 ps, hold by 2.2 ps at FF and port-register
+skew. Their views have not been written yet, so the pin, timing-arc and drop
+figures below are those of the earlier layouts unless a section names the
+new runs.
 
 Pins
 ----
@@ -100,7 +105,7 @@ channels (specification, Floorplan).
 
 Flat timing over all 23,659 registers on ``clk``, with the partitions' own
 netlists and parasitics, measured these insertion delays from the ``clk`` pin
-in run signoff_05 (func mode).
+on the base tile of route_tile_09 (func mode).
 
 .. list-table::
    :header-rows: 1
@@ -110,18 +115,21 @@ in run signoff_05 (func mode).
      - Latest register (ps)
      - Skew (ps)
    * - SS
-     - 599.3
-     - 702.0
-     - 102.7
+     - 488.0
+     - 570.9
+     - 82.9
    * - FF
-     - 373.5
-     - 442.4
-     - 68.9
+     - 308.4
+     - 370.7
+     - 62.3
 
-The specification allows 595 ps of insertion delay and 100 ps of skew. The
-tile misses both at SS and meets both at FF. The earliest register at SS is
-``g_strip[1].far_data[8]_reg`` and the latest
-``u_adder_tree.u_add_final.significand_1[23]_reg``. Sign-off's own clock
+The specification allows 595 ps of insertion delay and 100 ps of skew, and
+the tile meets both at both corners. The earliest register at SS is in the
+front end (``u_front/u_build.g_slice[1].g_lane[3].u_lane.product_high[0]_reg``)
+and the latest is ``u_result_fifo.entry[1427]_reg``. The layout of
+signoff_05, whose views are described below, had 599.3 to 702.0 ps at SS
+(102.7 ps of skew) and 373.5 to 442.4 ps at FF. The narrow revision's flat
+timing has not been run. Sign-off's own clock
 check passes in signoff_05, with the port registers within 40.2 ps of their
 mean and a clock slew of 46.8 ps.
 

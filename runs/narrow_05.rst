@@ -49,3 +49,8 @@ the same time.
      - 0
 
 .. image:: narrow_05.png
+
+The pin comparison with the base (``make pins-narrow``) passed::
+
+    east edge 412.020 -> 387.288 um (-24.732 um)
+    pins: 1505 signal pins (1071 west, 167 south, 0 north, 267 east, 0 inside), 74 supply shapes inside the narrow die and 4 past its edge, 0 failed

@@ -8,24 +8,24 @@ of signed group sums. The tile is a top level (`gemv_tile`) with two hardened
 partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (`gemv_slice`, four instances), with 20 SRAMs in all.
 
-![routed tile](runs/signoff_05.png)
+![routed tile](runs/route_tile_09.png)
 
-*The routed tile of route_tile_07 after its hold and slew ECO, as checked in
-signoff_05. The routed slice and front end are in runs/route_slice_04.png
-and runs/route_front_02.png.*
+*The routed tile of route_tile_09 after its ECO, as checked in signoff_07.
+The routed slice and front end are in runs/route_slice_04.png and
+runs/route_front_02.png, the narrow revision in runs/narrow_05.png.*
 
-`make signoff` rebuilt every level to GDS and ran the `signoff` command on
-each, with the project's own checks (runs signoff_02 and signoff_03). Both
-partitions are signed off (`SIGNOFF PASS`). The tile is not signed off. Its
-current layout (route_tile_07 with its ECO, checked in signoff_05) is clean
-in routing, lvs and the DRC deck and meets the drop and clock checks, but
-misses setup by 267.7 ps, hold by 4.7 ps at FF and the slew limit on 9 pins,
-which `signoff/pending` lists with their causes (see Status). The narrow
-revision was routed and finished to GDS (narrow_04) and misses setup by
-252.7 ps, hold by 15.2 ps at FF and the slew limit on 4 pins in a partial
-sign-off run (signoff_06); it is not signed off either. The layouts of these
-runs were lost with the machine that made them, and no later run has made
-them again.
+The figures below come from main at commit 5ea82d1 and the runs named beside
+them, all built by make at 4 threads from an empty build folder (release_01,
+route_tile_09, narrow_05), except where a row names an older run. Both
+partitions are signed off: `SIGNOFF PASS` with `--release` (release_01).
+The tile is not signed off. In its full sign-off run (signoff_07) it passes
+26 checks, among them the DRC deck, lvs, ir and clocks, and its hold and
+slew misses are gone, with flat insertion delay (570.9 ps) and skew
+(82.9 ps) inside their limits. It still misses setup by 205.0 ps at SS,
+which `signoff/pending` lists with its cause. The narrow revision is not
+signed off either: setup -247.6 ps, hold -2.2 ps at FF and port-register
+skew at TT and FF (signoff_08). Release 1.0 is not named, since no
+`make signoff` from a clean checkout has given SIGNOFF PASS at every level.
 
 ## Rows per slice
 
@@ -43,9 +43,9 @@ timing views, which are typical only, are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end PASS (27 checks), slice PASS (27 checks); tile not signed off: in a partial run (no DRC deck, no function checks) 14 checks pass and slack and electrical are open | front_08, slice_06 (runs/route_front_04.rst); tile signoff_05 (runs/route_tile_07.rst) |
-| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +2.0 ps, tile -267.7 ps (608 endpoints; activation inputs routed round the west slices, weight stages of the east slices, scan outputs) | front_08, slice_06; tile signoff_05 |
-| Hold at FF | 0 ps or more | front end +6.7 ps, slice +5.9 ps, tile -4.7 ps (3 endpoints; +16.3 ps at SS) | front_08, slice_06; tile signoff_05 |
+| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS with `--release` (28 checks each); tile not signed off: 26 checks pass, setup open (signoff_07); narrow not signed off: setup, hold and port skew open (signoff_08) | release_01; signoff_07 (runs/route_tile_09.rst); signoff_08 (runs/narrow_05.rst) |
+| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +2.0 ps, tile -205.0 ps (281 endpoints; release logic to the weight stages of slice 3 across the tile, scan outputs of the west slices) | release_01; tile signoff_07 |
+| Hold at FF | 0 ps or more | front end +6.7 ps, slice +5.9 ps, tile +6.4 ps | release_01; tile signoff_07 |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_02 |
 | Bench on RTL | every run passes | 12 of 12 (`tb/run.sh`); the bench check passes in every level's run | signoff_02 |
 | Gate-level bench | every run passes | 24 of 24 items on each level (synthesized and final netlists) | signoff_02 |
@@ -57,14 +57,14 @@ timing views, which are typical only, are estimates.
 | Channels between partitions | 12 um at most | 12 um | cts_tile_02 (floorplan check) |
 | SLVT share per level | 35% at most | 0% at every level (final databases) | tests/slvt_share.py in signoff_02 |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,304 / 34,031 / 24,318 synthesized | synthesis |
-| Insertion delay, flat | 595 ps at most | 702.0 ps at SS over 23,659 registers (top 599.3 to 702.0 ps); 442.4 ps at FF | signoff_05 (tests/flat_timing.sh) |
-| Skew, flat | 100 ps at most | 102.7 ps at SS, 68.9 ps at FF | signoff_05 (tests/flat_timing.sh) |
+| Insertion delay, flat | 595 ps at most | 570.9 ps at SS over 23,659 registers (top 491.7 to 570.9 ps, partitions 488.0 to 552.5 ps); 370.7 ps at FF | route_tile_09 (tests/flat_timing.sh) |
+| Skew, flat | 100 ps at most | 82.9 ps at SS, 62.3 ps at FF; flat setup -215.6 ps at SS and hold -1.2 ps at FF, and 3 drivers without parasitics | route_tile_09 (tests/flat_timing.sh) |
 | Static IR drop per rail | 3% (1.5% per level) | slice 0.71%, front end 0.73%, tile VDD 0.94% and VSS 0.76%; summed VDD 1.655%, VSS 1.496% | signoff_05 and partition runs of power and ir alone (tests/ir_sum.py) |
-| DRC, LVS | clean | slice and front end pass; tile: routing 0 violations and lvs clean; DRC deck passes (219 of 1,092 windows) | signoff_02 (partitions); tile signoff_05 |
-| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, tile 12 of 12 (with the partitions' netlists) | tests/scan/run.py on signoff_05's netlists |
-| Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py in signoff_02, again with signoff_04 |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from route_tile_07's placement, routed with 0 markers and finished to GDS; setup -252.7 ps at SS, hold -15.2 ps at FF (6 endpoints), 4 slew pins; in a partial sign-off run 12 checks pass, slack and electrical fail and the rest were not read; pins pass (1,505 signal pins) | narrow_04, signoff_06 (partial) |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | base: written for every level, the tile's from route_tile_07 after its ECO; one extraction serves all three corners (the kit's rules hold one model); the tile's FF view gives clk a max clock tree path below its min; narrow: the tile's, with the same FF anomaly; the partitions' are the base's | views_01 (partitions), views_02 (tile), views_03 (narrow tile) |
+| DRC, LVS | clean | slice and front end pass; tile: routing 0 violations, lvs clean, DRC deck passes (219 of 1,092 windows) | release_01; tile signoff_07 |
+| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_05's netlists, unchanged since), tile 12 of 12 with the partitions' netlists | tests/scan/run.py on route_tile_09's netlists |
+| Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py at commit 5ea82d1 |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from route_tile_07's placement, routed by make with 0 markers; setup -247.6 ps at SS, hold -2.2 ps at FF (3 endpoints), port skew 51.8 ps at FF against 45.5; pins pass (1,505 signal pins) | narrow_05, signoff_08 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | partitions: written by make for release_01 (LEF and Liberty); tiles: written for the earlier layouts only (route_tile_07 in views_02, narrow_04 in views_03, both lost with their machine), not yet for route_tile_09 and narrow_05; one extraction serves all three corners; the tiles' FF views gave clk a max clock tree path below its min | views_01, views_02, views_03 |
 | Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW, tile 197.0 mW with the partitions (estimates, typical-only SRAM views) | signoff_02 |
 
 ## Using it
@@ -112,84 +112,51 @@ detailed router always runs at 12 threads. A level's sign-off run takes
 
 Closed: specification, model, RTL of every unit, testbench (12 runs, all
 passing on RTL and on every level's netlists), mutants and coverage above
-their bars (coverage also runs in CI), constraints by mode, and every level
-routed to GDS and run through the `signoff` command and the project's own
-checks from `make signoff` (runs signoff_02 and signoff_03). Both partitions
-are signed off, with their figures in `runs/signoff.csv`.
+their bars, constraints by mode, both partitions signed off with the
+release bars (release_01), and both revisions of the tile routed to GDS by
+make from an empty build folder (route_tile_09, narrow_05).
 
 The RTL is frozen at commit 8f84fd9 ("Declare the RTL freeze"). A later RTL
-change needs a reason
-from a report, a review or a failing test, named in its commit. The tile's
-tree is mended in the flow, not in its gating RTL.
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
-Since signoff_03, and not yet in a full `make signoff` run:
+Closed since signoff_05:
 
-- The front end gives each constant output port a tie cell of its own, and
-  the floorplan check fails any two ports on one net, which it was seen to do
-  on a bad input. Re-hardened so, it is signed off: SIGNOFF PASS with
-  `--record`, setup +2.3 ps, hold +6.7 ps at FF (runs/route_front_04, sign-off
-  run front_08). The slice stitches its chains bank by bank and repairs hold
-  with delay cells first (runs/route_slice_05), and signs off again with
-  `--record` (slice_06).
-- The tile blocks the rows beside the VSS rail stretch that the grid leaves
-  without strap vias, keeps the narrow reserve empty, buffers long nets at
-  placement, balances its clock branches, stitches its chains bank by bank
-  (runs/cts_tile_04 to route_tile_05), keeps cells out of the bus junctions
-  (route_tile_06) and fixes the adder tree's registers under the front end
-  during global placement (route_tile_07).
-- The routed tile of route_tile_07, after a hold and slew ECO on its
-  extracted layout (flow/gemv_tile/eco_steps.tcl), is clean in the router,
-  routing and lvs checks and in the DRC deck, and passes the ir and clocks
-  checks (port skew 40.2 ps, clock slew 46.8 ps), summed drop (VDD 1.655%,
-  VSS 1.496%), scan shift (12 of 12) and the reset run, in a partial
-  sign-off run (signoff_05, runs/route_tile_07.rst). Its hand-off views are
-  views_02, described in doc/integration.rst.
-- The narrow revision gives each net across the front end whose pins lie far
-  from both strips a buffer in the north strip, and then routes globally
-  with no overflow (runs/narrow_03; 848 overflows before). Its own ECO stage
-  (eco/narrow_eco.tcl) buffers each net over the slew limit on the extracted
-  layout and puts delay cells at the hold endpoints that the repair leaves.
-  Routed, ECO'd and finished so, its pins pass the comparison with the
-  base's (runs/narrow_04).
-- Both partitions, rebuilt by make from a clean clone at 4 threads, gave
-  databases byte-identical to those that slice_06 and front_08 signed off
-  (runs/rebuild_01.rst).
+- Tile clock: the east half of the middle channel takes its spine from the
+  east channel, taps whose latest register comes after the 80th percentile
+  give up delay buffers, and the partitions' trunk is delayed no further
+  than their views' longest path allows (runs/cts_tile_08, review findings
+  D25 to D33 in doc/design_review.rst). Flat insertion delay went from
+  702.0 to 570.9 ps and skew from 102.7 to 82.9 ps at SS (route_tile_09).
+- Tile ECO: the slew and hold steps first written for the narrow revision
+  (flow/gemv_tile/eco_slew_hold.tcl) now run on the base too. The tile
+  passes hold (+6.4 ps) and the electrical check in signoff_07, and its
+  ECO router runs at 12 threads whatever THREADS says.
 
-Open, with the runs that show them (each tile miss is a row of
-`signoff/pending`). The tile is not signed off.
+Open, with the runs that show them (each miss is a row of
+`signoff/pending`). Neither revision of the tile is signed off.
 
-- Tile setup: -267.7 ps at SS on 608 endpoints (signoff_05). The worst are
-  activation inputs, routed round the west slices through the north strip
-  because the 12 um middle channel's horizontal tracks are full of the
-  activation bus, then the east slices' weight stages reached by beat_flush
-  across the tile, and scan outputs of the west slices to their ports. Three
-  attempts have missed (signoff_02, route_tile_07 and route_tile_08, whose
-  stream anchors read worse on global routes and were not kept). Hold is
-  -4.7 ps at FF on 3 endpoints.
-- Tile slews: 9 pins on 7 nets over 320 ps at SS (signoff_05). The worst
-  two (472.9 ps) are on a net driven across the front end with no repeater;
-  the rest are 0.6 to 24.1 ps over.
-- Flat insertion delay 702.0 ps and skew 102.7 ps at SS against 595 and 100
-  (signoff_05, tests/flat_timing.sh), with the top's registers at 599.3 to
-  702.0 ps after every tap is delayed to the latest spine stop. Flat hold at
-  FF is -1.3 ps inside the slice, and the annotation check fails on 3
-  drivers without parasitics.
-- The tile's sign-off runs of this layout left out the bench, coverage,
-  mutants, gate-level bench and RTL proof, and its figures are not recorded
-  in `runs/signoff.csv`, which takes a whole run with `--record`.
-- The narrow revision misses setup (-252.7 ps at SS, the base's paths),
-  hold (-15.2 ps at FF on 6 weight-skid inputs) and the slew limit on 4 pins
-  in the partial run signoff_06, whose other checks (antenna, ir, lvs,
-  clocks, sdc, constrained, exceptions, goals, the DRC deck) were not read
-  before the machine was shut down. Each miss is a row of `signoff/pending`.
-- The routed databases, GDS and views of route_tile_07, narrow_04 and their
-  views were lost with the machine that made them, and have not been made
-  again by make. The tile's ECO with the narrow revision's slew and hold
-  steps has not been run on the base to its end.
-- The routed slice is 1.6 points over its 46% utilization (47.57%), which the
-  floorplan check reports on its final database and `signoff/pending` lists.
-  Holding 46% needs a slice about 131.8 um wide (runs/route_slice_05).
+- Tile setup: -205.0 ps at SS on 281 endpoints (signoff_07), from release
+  logic across the tile to the weight stages of slice 3 and from the west
+  slices' scan outputs to their ports. Four attempts have missed; the
+  remaining cause is a cross-tile path of one cycle, which needs a pipeline
+  stage (an RTL change after the freeze) or the release logic placed by the
+  far stages.
+- Flat timing (tests/flat_timing.sh on route_tile_09): setup -215.6 ps at
+  SS and hold -1.2 ps at FF (u_fwd_skid), and its annotation check fails on
+  3 drivers without parasitics, not yet identified.
+- The tile's sign-off run signoff_07 also failed levels, because the
+  partitions' own runs of that session were written to another folder
+  than build/signoff, and electrical, on a pending row that no longer had a
+  miss (removed since). Its figures are not in `runs/signoff.csv`, which
+  takes a passing run with `--record`.
+- Narrow revision: setup -247.6 ps, hold -2.2 ps at FF on 3 weight-skid
+  inputs and port-register skew (51.8 ps at FF against 45.5) in signoff_08,
+  whose cause has not been analysed.
+- The routed slice is 1.6 points over its 46% utilization (47.57%), which
+  the floorplan check reports and `signoff/pending` lists.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst.
-- Neither revision has been through `signoff run --release`. Release 1.0 is
-  not named.
+- No `make signoff` of both revisions has run from a clean checkout since
+  signoff_03, and neither tile revision has been through `signoff run
+  --release`. Release 1.0 is not named.
