@@ -54,3 +54,24 @@ The pin comparison with the base (``make pins-narrow``) passed::
 
     east edge 412.020 -> 387.288 um (-24.732 um)
     pins: 1505 signal pins (1071 west, 167 south, 0 north, 267 east, 0 inside), 74 supply shapes inside the narrow die and 4 past its edge, 0 failed
+
+Sign-off (signoff_08)
+---------------------
+
+The whole ``signoff`` run of the revision, every check included, at 5
+threads beside the tile's (46 minutes)::
+
+    SIGNOFF FAIL gemv_tile_narrow (not signed off): 26 passed; failed: clocks, electrical, levels, record; open: slack; not applicable: antenna, rebuilt, faults
+
+- slack (open): setup -247.6 ps at SS on 330 of 15,793 endpoints
+  (``head[793]_reg`` to ``g_strip[3].near_data[194]_reg``), output setup
+  -117.7 ps, setup -32.4 ps at TT, hold -2.2 ps at FF on 3 endpoints
+  (``w_data[333]`` into ``u_weight_skid.spare_data[339]_reg``).
+- clocks: port-register skew 47.1 ps at TT and 51.8 ps at FF against
+  45.45 ps (``head[384]_reg``), which the base passes. Not analysed yet.
+- electrical: every item passed but the stale pending row, now removed.
+- levels and record: as in the tile's run (the partitions' runs were in
+  another folder, and the revision has no row in ``runs/signoff.csv``).
+- frozen (logic and ports against the base's final netlist), goals (narrow
+  outline), routing, lvs, ir, drc (KLayout deck), bench, coverage, mutants
+  and gatesim pass.

@@ -75,3 +75,36 @@ wire and repeaters). The scan outputs of the west slices to ports at x 260
 to 300 um follow.
 
 .. image:: route_tile_09.png
+
+Sign-off (signoff_07)
+---------------------
+
+The whole ``signoff`` run of the tile, every check included, at 8 threads
+(``signoff run signoff/gemv_tile.toml -j 8``, 27 minutes)::
+
+    SIGNOFF FAIL gemv_tile (not signed off): 26 passed; failed: electrical, levels; open: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+- slack (open): setup -204.96 ps at SS, 281 of 15,792 endpoints
+  (``u_release.pending_tag[0][0]_reg/QN`` to ``g_strip[3].near_data[26]_reg/D``);
+  output setup -202.2 ps (``u_slice2/scan_out[1]`` to ``scan_out[5]``, 7
+  endpoints); setup -23.9 ps and output setup -74.7 ps at TT. Hold passes
+  (+6.35 ps).
+- electrical: every item passed but the pending row
+  ``gemv_tile:electrical``, under which nothing failed any more. The row is
+  removed.
+- levels: the partitions' runs of this session had been written to a folder
+  of their own (release_01), not to ``build/signoff``, so the check found no
+  run that had judged their GDS. The partitions' runs were made again into
+  ``build/signoff`` afterwards (SIGNOFF PASS at both), and a run of the
+  tile with ``--only levels,electrical`` then passed both checks.
+- clocks, ir, lvs, routing, drc (219 of 1,092 windows), bench, coverage,
+  mutants, gatesim, equiv, crossings and goals pass.
+- record (open): the tile has no row in ``runs/signoff.csv``.
+
+The summed drop (``tests/ir_sum.py``) on these runs passes::
+
+    pass  VDD: tile 0.920 + gemv_slice 0.714 = 1.634 % (at most 3)
+    pass  VSS: tile 0.760 + gemv_front 0.733 = 1.493 % (at most 3)
+
+Scan shift on the final netlists of all three levels (``tests/scan/run.py``)
+passed 12 of 12 chains, and the four-state reset run 11 of 11.

@@ -72,3 +72,5 @@ release_01,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,,"signoff run --release on 
 route_tile_09,gemv_tile,route,-204.6,-19861.6,-18.8,0,53,,40435,"make THREADS=4 on route_tile_07's placement with the clock of cts_tile_08; global route 0 overflows in 8.4 min; router 12660 to 53 markers in seven rounds; 102 min"
 route_tile_09,gemv_tile,eco,-205.0,-19238.9,6.6,0,0,,40698,"tile ECO with the slew and hold steps: 12 slew nets buffered, 251 hold buffers, no delay cells; router 2166 to 0 in ten rounds; flat insertion 570.9 ps and skew 82.9 ps at SS (62.3 ps at FF), flat setup -215.6 ps, flat hold -1.2 ps at FF"
 narrow_05,gemv_tile_narrow,eco,-247.6,-24776.6,-0.3,0,0,,,"make THREADS=4 final-narrow on the clock of cts_tile_08 and the tile's ECO with its slew and hold steps: routed -246.0 ps, hold FF -57.9 ps, 7 markers; ECO 14 slew nets, 559 hold buffers, 5 delay cells, 0 markers; pins pass (1505 signal pins)"
+signoff_07,gemv_tile,signoff,-204.96,,6.35,0,0,5365.3,,"full sign-off of route_tile_09 at 8 threads: 26 passed (clocks, ir, lvs, routing, DRC deck, bench, coverage, mutants, gatesim); slack open (setup -205.0 ps, output setup -202.2 ps); electrical failed on a stale pending row and levels on partition runs kept elsewhere (both pass in an --only run afterwards); summed IR VDD 1.634% VSS 1.493%; scan 12 of 12"
+signoff_08,gemv_tile_narrow,signoff,-247.56,,-2.16,0,0,,,"full sign-off of narrow_05 at 5 threads: 26 passed (frozen, goals, routing, lvs, ir, DRC deck, bench, coverage, mutants); slack open (setup -247.6 ps, hold -2.2 ps at FF); clocks fail on port skew 51.8 ps at FF; electrical failed on a stale pending row, levels and record as in signoff_07"

@@ -59,7 +59,7 @@ timing views, which are typical only, are estimates.
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,304 / 34,031 / 24,318 synthesized | synthesis |
 | Insertion delay, flat | 595 ps at most | 570.9 ps at SS over 23,659 registers (top 491.7 to 570.9 ps, partitions 488.0 to 552.5 ps); 370.7 ps at FF | route_tile_09 (tests/flat_timing.sh) |
 | Skew, flat | 100 ps at most | 82.9 ps at SS, 62.3 ps at FF; flat setup -215.6 ps at SS and hold -1.2 ps at FF, and 3 drivers without parasitics | route_tile_09 (tests/flat_timing.sh) |
-| Static IR drop per rail | 3% (1.5% per level) | slice 0.71%, front end 0.73%, tile VDD 0.94% and VSS 0.76%; summed VDD 1.655%, VSS 1.496% | signoff_05 and partition runs of power and ir alone (tests/ir_sum.py) |
+| Static IR drop per rail | 3% (1.5% per level) | slice 0.71%, front end 0.73%, tile VDD 0.92% and VSS 0.76%; summed VDD 1.634%, VSS 1.493% | signoff_07 and the partitions' runs after it (tests/ir_sum.py) |
 | DRC, LVS | clean | slice and front end pass; tile: routing 0 violations, lvs clean, DRC deck passes (219 of 1,092 windows) | release_01; tile signoff_07 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_05's netlists, unchanged since), tile 12 of 12 with the partitions' netlists | tests/scan/run.py on route_tile_09's netlists |
 | Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py at commit 5ea82d1 |
@@ -148,7 +148,8 @@ Open, with the runs that show them (each miss is a row of
 - The tile's sign-off run signoff_07 also failed levels, because the
   partitions' own runs of that session were written to another folder
   than build/signoff, and electrical, on a pending row that no longer had a
-  miss (removed since). Its figures are not in `runs/signoff.csv`, which
+  miss (removed since). Both passed in a run with `--only
+  levels,electrical` once the partitions' runs stood in build/signoff. Its figures are not in `runs/signoff.csv`, which
   takes a passing run with `--record`.
 - Narrow revision: setup -247.6 ps, hold -2.2 ps at FF on 3 weight-skid
   inputs and port-register skew (51.8 ps at FF against 45.5) in signoff_08,
