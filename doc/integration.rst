@@ -25,9 +25,11 @@ made them. Both revisions were then built again by make on a changed clock
 and ECO (route_tile_09 and narrow_05, checked in signoff_07 and signoff_08):
 the base misses setup by 205.0 ps at SS and passes hold, and the narrow
 revision misses setup by 247.6 ps, hold by 2.2 ps at FF and port-register
-skew. Their views have not been written yet, so the pin, timing-arc and drop
-figures below are those of the earlier layouts unless a section names the
-new runs.
+skew. Their views were written by ``make views`` in run views_04; the pin,
+timing-arc and drop figures below are those of the earlier layouts unless a
+section names the new runs. In views_04 the base's FF model gives clock tree
+paths of 176.3 to 182.3 ps, which flat timing at FF (308.4 to 370.7 ps) does
+not bear out; the cause has not been found.
 
 Pins
 ----

@@ -74,3 +74,4 @@ route_tile_09,gemv_tile,eco,-205.0,-19238.9,6.6,0,0,,40698,"tile ECO with the sl
 narrow_05,gemv_tile_narrow,eco,-247.6,-24776.6,-0.3,0,0,,,"make THREADS=4 final-narrow on the clock of cts_tile_08 and the tile's ECO with its slew and hold steps: routed -246.0 ps, hold FF -57.9 ps, 7 markers; ECO 14 slew nets, 559 hold buffers, 5 delay cells, 0 markers; pins pass (1505 signal pins)"
 signoff_07,gemv_tile,signoff,-204.96,,6.35,0,0,5365.3,,"full sign-off of route_tile_09 at 8 threads: 26 passed (clocks, ir, lvs, routing, DRC deck, bench, coverage, mutants, gatesim); slack open (setup -205.0 ps, output setup -202.2 ps); electrical failed on a stale pending row and levels on partition runs kept elsewhere (both pass in an --only run afterwards); summed IR VDD 1.634% VSS 1.493%; scan 12 of 12"
 signoff_08,gemv_tile_narrow,signoff,-247.56,,-2.16,0,0,,,"full sign-off of narrow_05 at 5 threads: 26 passed (frozen, goals, routing, lvs, ir, DRC deck, bench, coverage, mutants); slack open (setup -247.6 ps, hold -2.2 ps at FF); clocks fail on port skew 51.8 ps at FF; electrical failed on a stale pending row, levels and record as in signoff_07"
+views_04,gemv_tile,views,,,,,,,,"make THREADS=4 views on route_tile_09 and narrow_05 (GDS, LEF, Liberty at SS, TT and FF each in a session of its own, netlist, SPEF, mode SDCs) for both revisions; clock tree paths at SS 266.4 to 566.4 ps (base) and 286.9 to 595.1 ps (narrow), at FF 176.3 to 182.3 ps (base) and 193.0 to 403.2 ps (narrow), against flat timing at FF of 308.4 to 370.7 ps on the base, not explained"

@@ -64,7 +64,7 @@ timing views, which are typical only, are estimates.
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_05's netlists, unchanged since), tile 12 of 12 with the partitions' netlists | tests/scan/run.py on route_tile_09's netlists |
 | Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py at commit 5ea82d1 |
 | Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from route_tile_07's placement, routed by make with 0 markers; setup -247.6 ps at SS, hold -2.2 ps at FF (3 endpoints), port skew 51.8 ps at FF against 45.5; pins pass (1,505 signal pins) | narrow_05, signoff_08 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | partitions: written by make for release_01 (LEF and Liberty); tiles: written for the earlier layouts only (route_tile_07 in views_02, narrow_04 in views_03, both lost with their machine), not yet for route_tile_09 and narrow_05; one extraction serves all three corners; the tiles' FF views gave clk a max clock tree path below its min | views_01, views_02, views_03 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | written by make for both revisions and every level from route_tile_09, narrow_05 and the partitions of release_01; one extraction serves all three corners; the tiles' FF models give clock tree paths (base 176.3 to 182.3 ps) that flat timing at FF (308.4 to 370.7 ps) does not bear out, not explained | views_04 |
 | Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW, tile 197.0 mW with the partitions (estimates, typical-only SRAM views) | signoff_02 |
 
 ## Using it
