@@ -116,3 +116,10 @@ tree stage, on paths between the top and the partitions. The view's longest
 path is an upper bound, and only flat timing on the routed tile gives the
 partitions' registers; the routed figures follow in the tile's next route
 record.
+
+.. image:: cts_tile_08.png
+
+The picture is the tree stage built by make with all three changes, drawn
+at the die's full width. At that width the top's cells in the strips and
+channels do not show, only the partitions' outlines; the routed tile of
+route_tile_09 shows them with their wires (runs/route_tile_09.png).

@@ -95,8 +95,9 @@ The whole ``signoff`` run of the tile, every check included, at 8 threads
 - levels: the partitions' runs of this session had been written to a folder
   of their own (release_01), not to ``build/signoff``, so the check found no
   run that had judged their GDS. The partitions' runs were made again into
-  ``build/signoff`` afterwards (SIGNOFF PASS at both), and a run of the
-  tile with ``--only levels,electrical`` then passed both checks.
+  ``build/signoff`` afterwards (run signoff_09, SIGNOFF PASS at both), and a
+  run of the tile with ``--only levels,electrical`` (also signoff_09) then
+  passed both checks.
 - clocks, ir, lvs, routing, drc (219 of 1,092 windows), bench, coverage,
   mutants, gatesim, equiv, crossings and goals pass.
 - record (open): the tile has no row in ``runs/signoff.csv``.

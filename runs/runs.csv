@@ -75,3 +75,6 @@ narrow_05,gemv_tile_narrow,eco,-247.6,-24776.6,-0.3,0,0,,,"make THREADS=4 final-
 signoff_07,gemv_tile,signoff,-204.96,,6.35,0,0,5365.3,,"full sign-off of route_tile_09 at 8 threads: 26 passed (clocks, ir, lvs, routing, DRC deck, bench, coverage, mutants, gatesim); slack open (setup -205.0 ps, output setup -202.2 ps); electrical failed on a stale pending row and levels on partition runs kept elsewhere (both pass in an --only run afterwards); summed IR VDD 1.634% VSS 1.493%; scan 12 of 12"
 signoff_08,gemv_tile_narrow,signoff,-247.56,,-2.16,0,0,,,"full sign-off of narrow_05 at 5 threads: 26 passed (frozen, goals, routing, lvs, ir, DRC deck, bench, coverage, mutants); slack open (setup -247.6 ps, hold -2.2 ps at FF); clocks fail on port skew 51.8 ps at FF; electrical failed on a stale pending row, levels and record as in signoff_07"
 views_04,gemv_tile,views,,,,,,,,"make THREADS=4 views on route_tile_09 and narrow_05 (GDS, LEF, Liberty at SS, TT and FF each in a session of its own, netlist, SPEF, mode SDCs) for both revisions; clock tree paths at SS 266.4 to 566.4 ps (base) and 286.9 to 595.1 ps (narrow), at FF 176.3 to 182.3 ps (base) and 193.0 to 403.2 ps (narrow), against flat timing at FF of 308.4 to 370.7 ps on the base, not explained"
+signoff_09,gemv_slice,signoff,2.0,0.0,5.9,0,0,3902.9,,"full run of the release_01 slice into build/signoff at 5 threads after signoff_07; SIGNOFF PASS (28 checks)"
+signoff_09,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,,"full run of the release_01 front end into build/signoff at 5 threads after signoff_07; SIGNOFF PASS (28 checks)"
+signoff_09,gemv_tile,signoff,,,,,,,,"signoff run --only levels,electrical on route_tile_09 after the partitions' runs and the pending row's removal: both pass (SIGNOFF PARTIAL)"
