@@ -150,7 +150,7 @@ module gemv_tile #(
 
   gemv_tile_release #(
     .ROWS         (ROWS),
-    .STRIP_STAGES (2)
+    .STRIP_STAGES (3)
   ) u_release (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -175,16 +175,35 @@ module gemv_tile #(
   );
 
   // strip stages, the same depth to every slice
-  // flush beats carry zero weights and scales
+  // The release stage registers the release outcome beside u_release: flush
+  // beats carry zero weights and scales, masked ahead of its registers, so
+  // that the release logic drives only registers of its own region. Each
+  // strip has its own copy of every stage's valid register (kept in
+  // synthesis), and the near and far stages carry the beat along the strip to
+  // its slice, with nothing but a register at each end of a hop.
   logic                   slice_w_valid [SLICES];
   logic                   slice_w_last [SLICES];
   logic [SLICE_SCALE-1:0] slice_w_scale [SLICES];
   logic [SLICE_DATA-1:0]  slice_w_data [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_strip
+    logic                   release_valid;
+    logic [STAGE_WIDTH-1:0] release_data;
     logic                   near_valid;
     logic [STAGE_WIDTH-1:0] near_data;
     logic [STAGE_WIDTH-1:0] far_data;
+
+    gemv_tile_weight_stage #(
+      .WIDTH (STAGE_WIDTH)
+    ) u_release_stage (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
+      .in_valid    (beat_valid),
+      .in_data     ({beat_last, head_scale[SLICE_SCALE*s +: SLICE_SCALE] & {SLICE_SCALE{!beat_flush}}, head_data[SLICE_DATA*s +: SLICE_DATA] & {SLICE_DATA{!beat_flush}}}),
+      .out_valid   (release_valid),
+      .out_data    (release_data)
+    );
 
     gemv_tile_weight_stage #(
       .WIDTH (STAGE_WIDTH)
@@ -192,8 +211,8 @@ module gemv_tile #(
       .clk         (clk),
       .rst_n       (core_rst_n),
       .test_enable (scan_en),
-      .in_valid    (beat_valid),
-      .in_data     ({beat_last, head_scale[SLICE_SCALE*s +: SLICE_SCALE] & {SLICE_SCALE{!beat_flush}}, head_data[SLICE_DATA*s +: SLICE_DATA] & {SLICE_DATA{!beat_flush}}}),
+      .in_valid    (release_valid),
+      .in_data     (release_data),
       .out_valid   (near_valid),
       .out_data    (near_data)
     );

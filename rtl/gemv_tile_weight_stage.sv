@@ -12,14 +12,21 @@ module gemv_tile_weight_stage #(
 
   logic data_clk;
 
+  // Every stage keeps its own valid register, which synthesis would otherwise
+  // share among the strips, whose stages have equal inputs, so that one flop
+  // would drive the clock gates of all four strips across the tile.
+  (* keep *) logic valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      valid <= 1'b0;
     end
     else begin
-      out_valid <= in_valid;
+      valid <= in_valid;
     end
   end
+
+  assign out_valid = valid;
 
   // bubbles leave the data registers as they are
   gemv_clock_gate u_data_gate (
