@@ -683,6 +683,110 @@ module gemv_tile_tb;
     return counter_history[counter][when % HISTORY];
   endfunction
 
+`ifdef SLICE_PORT_CHECKS
+  // first weight beats against table completion
+  // The slice ports are read through the hierarchy, which the sign-off bench rules forbid, so only tb/run.sh
+  // defines SLICE_PORT_CHECKS and the sign-off and gate-level builds leave the check out. A slice builds and reads
+  // its two table sides in the same alternating order from its reset on, so the k-th first beat after a reset
+  // reads the table of the k-th group 255 write. The margin counts the cycles after the earliest allowed one, the
+  // cycle after that write is issued.
+  localparam int SLICES = 4;
+
+  logic slice_reset [SLICES];
+  logic slice_beat [SLICES];
+  logic slice_beat_last [SLICES];
+  logic slice_last_write [SLICES];
+
+  assign slice_reset[0] = !dut.u_slice0.rst_n && !dut.u_slice0.scan_mode;
+  assign slice_reset[1] = !dut.u_slice1.rst_n && !dut.u_slice1.scan_mode;
+  assign slice_reset[2] = !dut.u_slice2.rst_n && !dut.u_slice2.scan_mode;
+  assign slice_reset[3] = !dut.u_slice3.rst_n && !dut.u_slice3.scan_mode;
+
+  assign slice_beat[0] = dut.u_slice0.w_valid;
+  assign slice_beat[1] = dut.u_slice1.w_valid;
+  assign slice_beat[2] = dut.u_slice2.w_valid;
+  assign slice_beat[3] = dut.u_slice3.w_valid;
+
+  assign slice_beat_last[0] = dut.u_slice0.w_last;
+  assign slice_beat_last[1] = dut.u_slice1.w_last;
+  assign slice_beat_last[2] = dut.u_slice2.w_last;
+  assign slice_beat_last[3] = dut.u_slice3.w_last;
+
+  assign slice_last_write[0] = dut.u_slice0.tb_valid && dut.u_slice0.tb_ready && dut.u_slice0.tb_address == 8'd255;
+  assign slice_last_write[1] = dut.u_slice1.tb_valid && dut.u_slice1.tb_ready && dut.u_slice1.tb_address == 8'd255;
+  assign slice_last_write[2] = dut.u_slice2.tb_valid && dut.u_slice2.tb_ready && dut.u_slice2.tb_address == 8'd255;
+  assign slice_last_write[3] = dut.u_slice3.tb_valid && dut.u_slice3.tb_ready && dut.u_slice3.tb_address == 8'd255;
+
+  int slice_group [SLICES] = '{default: 0};
+  bit slice_reading [SLICES] = '{default: 1'b0};
+  int slice_tables [SLICES][$];
+  int slice_early_beats [SLICES][$];
+  int slice_first_beats [SLICES] = '{default: 0};
+  int first_beat_margin = 0;
+  bit first_beat_seen = 1'b0;
+
+  function automatic void note_margin(int slice, int margin);
+    if (!first_beat_seen || margin < first_beat_margin)
+      first_beat_margin = margin;
+    first_beat_seen = 1'b1;
+    if (margin < 0)
+      fail($sformatf("slice %0d: first weight beat with margin %0d, ahead of the cycle after its table's last write",
+                     slice, margin));
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_reset[s]) begin
+        if (slice_early_beats[s].size() != 0)
+          fail($sformatf("slice %0d: reset with %0d first weight beats still short of a complete table",
+                         s, slice_early_beats[s].size()));
+        slice_group[s] = 0;
+        slice_reading[s] = 1'b0;
+        slice_tables[s].delete();
+        slice_early_beats[s].delete();
+      end
+      else begin
+        if (slice_last_write[s]) begin
+          if (slice_early_beats[s].size() != 0)
+            note_margin(s, slice_early_beats[s].pop_front() - cycle - 1);
+          else
+            slice_tables[s].push_back(cycle);
+        end
+
+        if (slice_beat[s]) begin
+          if (!slice_reading[s]) begin
+            slice_reading[s] = 1'b1;
+            slice_first_beats[s]++;
+            if (slice_tables[s].size() != 0)
+              note_margin(s, cycle - slice_tables[s].pop_front() - 1);
+            else
+              slice_early_beats[s].push_back(cycle);
+          end
+          if (slice_beat_last[s] && slice_group[s] == GROUPS - 1)
+            slice_reading[s] = 1'b0;
+          slice_group[s] = (slice_group[s] + 1) % GROUPS;
+        end
+      end
+    end
+  end
+
+  // the check must have seen first beats on every slice once the tile has returned results
+  function automatic void report_first_beats();
+    string counts;
+    counts = "";
+    for (int s = 0; s < SLICES; s++) begin
+      counts = {counts, $sformatf(" %0d", slice_first_beats[s])};
+      if (slice_early_beats[s].size() != 0)
+        fail($sformatf("slice %0d: %0d first weight beats never met a complete table", s, slice_early_beats[s].size()));
+      if (counter_events[0] > 0 && slice_first_beats[s] == 0)
+        fail($sformatf("slice %0d: %0d results returned but no first weight beat seen at the slice", s, counter_events[0]));
+    end
+    $display("%s: first weight beats checked at slices 0 to 3:%s", test_name, counts);
+    if (first_beat_seen)
+      $display("FIGURE first_beat_margin %0d", first_beat_margin);
+  endfunction
+`endif
+
   // stream protocol
 
   int register_reset_recent = 0;
@@ -1852,6 +1956,9 @@ module gemv_tile_tb;
     $display("%s: reg_ack seen %0d to %0d reg_clk edges after reg_req rose, %0d RESULT_COUNT reads checked exactly",
              test_name, ack_edges_least, ack_edges_most, exact_reads);
     $display("%s: %0d requests had their acknowledges counted", test_name, requests_counted);
+`ifdef SLICE_PORT_CHECKS
+    report_first_beats();
+`endif
     finish_run();
   end
 

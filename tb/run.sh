@@ -19,7 +19,7 @@ fi
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique -O1 \
-  --Mdir "$out/obj" --top-module gemv_tile_tb -o bench \
+  +define+SLICE_PORT_CHECKS --Mdir "$out/obj" --top-module gemv_tile_tb -o bench \
   sim/models/*.v "${files[@]}" tb/gemv_tile_tb.sv > "$out/build.log" 2>&1 || {
   grep -m 5 '%Error' "$out/build.log" || tail -n 20 "$out/build.log"
   echo "0 passed, ${#runs[@]} failed"
