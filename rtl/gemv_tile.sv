@@ -53,11 +53,15 @@ module gemv_tile #(
   // resets
   logic                  core_rst_n;
   logic [SLICES:0]       partition_rst_n;
+  logic [3*SLICES+2:0]   region_rst_n;
   logic                  register_rst_n;
   logic                  register_settled;
 
+  // region resets: three strip stages for each slice, then the weight,
+  // activation and forward skid buffers
   gemv_tile_reset #(
-    .PARTITIONS (SLICES + 1)
+    .PARTITIONS (SLICES + 1),
+    .REGIONS    (3 * SLICES + 3)
   ) u_reset (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -66,6 +70,7 @@ module gemv_tile #(
     .scan_mode       (scan_mode),
     .core_rst_n      (core_rst_n),
     .partition_rst_n (partition_rst_n),
+    .region_rst_n    (region_rst_n),
     .register_rst_n  (register_rst_n),
     .register_settled (register_settled)
   );
@@ -105,7 +110,7 @@ module gemv_tile #(
     .GROUP_WIDTH (SLICE_SCALE + SLICE_DATA)
   ) u_weight_skid (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (region_rst_n[3*SLICES]),
     .test_enable (scan_en),
     .in_valid    (w_valid),
     .in_ready    (w_ready),
@@ -197,7 +202,7 @@ module gemv_tile #(
       .WIDTH (STAGE_WIDTH)
     ) u_release_stage (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (region_rst_n[3*s]),
       .test_enable (scan_en),
       .in_valid    (beat_valid),
       .in_data     ({beat_last, head_scale[SLICE_SCALE*s +: SLICE_SCALE] & {SLICE_SCALE{!beat_flush}}, head_data[SLICE_DATA*s +: SLICE_DATA] & {SLICE_DATA{!beat_flush}}}),
@@ -209,7 +214,7 @@ module gemv_tile #(
       .WIDTH (STAGE_WIDTH)
     ) u_near (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (region_rst_n[3*s+1]),
       .test_enable (scan_en),
       .in_valid    (release_valid),
       .in_data     (release_data),
@@ -221,7 +226,7 @@ module gemv_tile #(
       .WIDTH (STAGE_WIDTH)
     ) u_far (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (region_rst_n[3*s+2]),
       .test_enable (scan_en),
       .in_valid    (near_valid),
       .in_data     (near_data),
@@ -254,7 +259,7 @@ module gemv_tile #(
     .WIDTH (ACT_WIDTH)
   ) u_act_skid (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (region_rst_n[3*SLICES+1]),
     .test_enable (scan_en),
     .in_valid    (act_valid),
     .in_ready    (act_ready),
@@ -298,7 +303,7 @@ module gemv_tile #(
     .WIDTH (ACT_WIDTH)
   ) u_fwd_skid (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (region_rst_n[3*SLICES+2]),
     .test_enable (scan_en),
     .in_valid    (front_fwd_valid),
     .in_ready    (front_fwd_ready),

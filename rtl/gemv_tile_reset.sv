@@ -1,5 +1,6 @@
 module gemv_tile_reset #(
-  parameter int PARTITIONS = 5
+  parameter int PARTITIONS = 5,
+  parameter int REGIONS = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -8,6 +9,7 @@ module gemv_tile_reset #(
   input  logic                  scan_mode,
   output logic                  core_rst_n,
   output logic [PARTITIONS-1:0] partition_rst_n,
+  output logic [REGIONS-1:0]    region_rst_n,
   output logic                  register_rst_n,
   output logic                  register_settled
 );
@@ -16,6 +18,7 @@ module gemv_tile_reset #(
   logic                  register_sync_n;
   logic                  core_q;
   logic [PARTITIONS-1:0] partition_q;
+  logic [REGIONS-1:0]    region_q;
   logic                  register_q;
 
   // clk domain
@@ -37,6 +40,15 @@ module gemv_tile_reset #(
     end
   end
 
+  // Regions of the top whose clock-gate enables take the reset get copies of
+  // their own, placed among their gates, since one register for the whole
+  // tile left those enables up to 118.7 ps short at SS (signoff_07).
+  for (genvar i = 0; i < REGIONS; i++) begin : g_region
+    (* keep *) always_ff @(posedge clk) begin
+      region_q[i] <= core_sync_n;
+    end
+  end
+
   // reg_clk domain
   gemv_sync u_register_sync (
     .clk (reg_clk),
@@ -51,6 +63,7 @@ module gemv_tile_reset #(
   // scan_mode holds every reset inactive
   assign core_rst_n = core_q || scan_mode;
   assign partition_rst_n = partition_q | {PARTITIONS{scan_mode}};
+  assign region_rst_n = region_q | {REGIONS{scan_mode}};
   assign register_rst_n = register_q || scan_mode;
 
   // requests wait while reg_rst_n passes the synchronizer and for three cycles after the reset,
