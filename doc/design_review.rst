@@ -477,3 +477,116 @@ the routed tile. Findings D25 to D33 follow.
        routed tile.
      - clocks at sign-off
 
+
+Release stage, chain ends and port registers
+--------------------------------------------
+
+The changed plan (Top: the release stage ahead of the near and far stages,
+with the release delay from the new depth; Scan and clock gating: chains that
+start and end in the top flops nearest their ports; a first form of port
+register anchors in the middle channels, since withdrawn) was read against the
+requirements by one reviewer who had no part in it and was given only those
+and the plan. Findings D34 to D46 follow. The reviewer's area figures assumed
+792 bits a strip, where a strip carries 199 (192 weight bits, 6 scale bits and
+the last flag).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D34
+     - The top flop nearest a scan port may be a synchronizer's first stage,
+       a reg_clk flop, or a flop already taken by a neighbouring port.
+     - high
+     - Only clk flops are offered, first stages are skipped, and each flop
+       is taken once. The stage log names every chosen flop and its distance
+       (FLW-0052).
+     - scan shift on the final netlists (tests/scan/run.py)
+   * - D35
+     - Four release stages beside the release logic may not fit the west
+       strip, so that their registers spill away and the release paths leave
+       the region again.
+     - high
+     - With 199 bits a strip the four stages add 796 flops. Their placement
+       and the release paths are read at the tree stage and on global
+       routes, where a stage found away from the west strip gets an anchor.
+     - tree stage and global route of the routed tile
+   * - D36
+     - A valid register clocked through its own stage's gate would hold a
+       stale 1 after the last beat, and the slice would take phantom beats.
+     - high
+     - None needed. Valid registers run on the free clock, and only the data
+       registers are gated by the upstream valid. The plan now says so.
+     - bench runs (first-beat check and result comparison)
+   * - D37
+     - Moving the activation skid to the west edge sends the front end's
+       ready across the tile to 512 gated registers.
+     - medium
+     - The anchors were withdrawn for global-route overflow, so the skid's
+       ready path is as before. The input paths are read again on the
+       routed tile.
+     - slack at sign-off
+   * - D38
+     - The front end's 300 ps input budget is asserted, not derived.
+     - low
+     - The budget is the front end's own constraint (Port budgets). The top's
+       side of it is read in flat timing at SS and FF.
+     - flat timing
+   * - D39
+     - Re-stitching on a re-placed narrow outline would change the scan
+       order, so the revisions would not share a netlist.
+     - high
+     - None needed. The narrow revision takes the base's placement and chain
+       report, and its floorplan stage fails if the reports differ.
+     - narrow floorplan stage (chain report comparison)
+   * - D40
+     - The near and far gate enables come from the previous stage's valid
+       register, which may stand a strip away from the gate, and the reset
+       term spans the tile.
+     - medium
+     - Each stage of each strip now takes its own reset copy (15 in all),
+       placed among its gates. Enable paths are read at the tree stage.
+     - tree stage; slack at sign-off
+   * - D41
+     - The new links from a partition's scan_out pin to the chain-end flop
+       may miss hold at FF in shift mode.
+     - medium
+     - Hold repair covers the links like any other, in both modes.
+     - hold at FF in shift mode at sign-off; flat hold
+   * - D42
+     - One more cycle of weight latency could exhaust the result FIFO's
+       credits and lose throughput.
+     - medium
+     - None needed. Credits are taken at release and returned when a result
+       leaves, so the latency delays the return by one cycle only, and the
+       FIFO holds two row blocks.
+     - ``workload`` (256.00 cycles per block), ``vector_holds``
+   * - D43
+     - The forward registers west of the narrow edge stand 26 um from the
+       base's east ports.
+     - low
+     - Withdrawn with the anchors. The output paths are read on the routed
+       tile of both revisions.
+     - slack at sign-off, both revisions
+   * - D44
+     - The 2 in 255 - 2 - 3 is not named.
+     - low
+     - It is the build report's register and the timer load. The first-beat
+       check measures the margin on every slice in every run (0 cycles).
+     - every bench run (first_beat_margin)
+   * - D45
+     - Chain lengths and balance after the new top flops are not stated.
+     - low
+     - The chain report gives every chain's length, and the chains are level
+       within one flop by construction.
+     - scan_chains.txt of the tree stage
+   * - D46
+     - Scan port budgets in shift mode are not stated.
+     - low
+     - They are the shift-mode constraints (Clocks, resets and modes).
+     - shift-mode slack at sign-off

@@ -383,10 +383,57 @@ if {$level eq "gemv_tile"} {
     utl::error FLW 47 "partition reports give [llength $partition_chains] chains, not 10"
   }
 
-  # Top clk flops fill the shortest chains first, so the chains come out level.
+  # chain ends beside the ports
+  # A partition's scan_out pin lies on its own edge, up to 300 um from the
+  # tile's scan ports, while the partition's constraints leave the tile only
+  # 140 ps past that pin (output setup -202.2 ps in functional mode,
+  # signoff_07), and chains whose first top flop lay across the tile missed
+  # their scan inputs' setup by up to 76.4 ps. Every chain of clk flops
+  # therefore starts in the top flop nearest its scan_in port, and each
+  # partition chain ends in the one nearest its scan_out port, so that the
+  # ports are served from beside them and the crossings of the tile are
+  # register-to-register links. A synchronizer's first stage is never taken.
+  proc take_nearest {flops_name port} {
+    upvar $flops_name flops
+    set block [ord::get_db_block]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $flops {
+      if {![lindex $flop 3]} {
+        set distance [expr {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      utl::error FLW 51 "no top clk flop is left for $port"
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    utl::info FLW 52 [format "%s takes %s, %.1f um away" $port [flop_name $flop] \
+      [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+    return $flop
+  }
   set clk_flops [dict get $domains clk]
-  set bases [lmap chain $partition_chains {lindex $chain 2}]
-  lappend bases 0
+  set heads {}
+  set suffixes {}
+  foreach number {0 1 2 3 4 5 6 7 8 9 10} {
+    lappend heads [take_nearest clk_flops "scan_in\[$number\]"]
+    if {$number < 10} {
+      lappend suffixes [take_nearest clk_flops "scan_out\[$number\]"]
+    }
+  }
+
+  # Top clk flops fill the shortest chains first, so the chains come out level.
+  set bases [lmap chain $partition_chains {expr {[lindex $chain 2] + 2}}]
+  lappend bases 1
   set fill [tcl::mathfunc::min {*}$bases]
   while {1} {
     set room 0
@@ -426,23 +473,21 @@ if {$level eq "gemv_tile"} {
   }
   set prefix_chains [lrepeat 11 {}]
   foreach index $order strip $strips {
-    lset prefix_chains $index [keep_off_end $strip]
+    lset prefix_chains $index [list [lindex $heads $index] {*}$strip]
   }
+  lset prefix_chains 10 [keep_off_end [lindex $prefix_chains 10]]
 
   set number 0
-  foreach chain $partition_chains prefix [lrange $prefix_chains 0 9] {
+  foreach chain $partition_chains prefix [lrange $prefix_chains 0 9] suffix $suffixes {
     lassign $chain name index length domain inversions first last
     set inst [$block findInst $name]
     lassign [stitch [port_net "scan_in\[$number\]"] $prefix] net prefix_inversions
     link $net [$inst findITerm "scan_in\[$index\]"]
-    drive_port "scan_out\[$number\]" [output_net [$inst findITerm "scan_out\[$index\]"]]
-    if {[llength $prefix] > 0} {
-      set first [flop_name [lindex $prefix 0]]
-    } else {
-      set first $name/$first
-    }
-    lappend report_lines "$number [expr {$length + [llength $prefix]}] clk\
-      [expr {$inversions + $prefix_inversions}] $first $name/$last"
+    lassign [stitch [output_net [$inst findITerm "scan_out\[$index\]"]] [list $suffix]] net suffix_inversions
+    drive_port "scan_out\[$number\]" $net
+    set first [flop_name [lindex $prefix 0]]
+    lappend report_lines "$number [expr {$length + [llength $prefix] + 1}] clk\
+      [expr {$inversions + $prefix_inversions + $suffix_inversions}] $first [flop_name $suffix]"
     incr number
   }
 

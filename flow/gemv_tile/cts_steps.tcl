@@ -566,6 +566,32 @@ proc tree_before {} {
       incr index
     }
 
+    # spine ends without loads
+    # A line's last stops can lie beyond every tap and every later line, and
+    # their buffers then drive nets without a wire, which extraction leaves
+    # out and flat timing counts as drivers without parasitics (3 in
+    # route_tile_09). They are removed from the end inward.
+    set removed 0
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst [$block getInsts] {
+        if {![string match spine_* [$inst getName]]} {
+          continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+          continue
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set changed 1
+      }
+    }
+
     # taps delayed to the latest
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -594,8 +620,8 @@ proc tree_before {} {
       lappend tap_nets [[[$buffer findITerm Y] getNet] getName]
     }
     unset_propagated_clock [all_clocks]
-    puts [format "clock spine: %d stops, %d taps with %d delay buffers to the latest at %.1f ps, %d gate copies" \
-      [llength $spine_stops] [llength $tap_buffers] $delays $latest $copies]
+    puts [format "clock spine: %d stops (%d unloaded removed), %d taps with %d delay buffers to the latest at %.1f ps, %d gate copies" \
+      [llength $spine_stops] $removed [llength $tap_buffers] $delays $latest $copies]
 
     # the tree builder's nets
     foreach inst [$block getInsts] {
