@@ -386,6 +386,30 @@ proc spine_stop_near {x y} {
   return [lindex $best 0]
 }
 
+# Lines off the south strip start at the last south stop short of their
+# own line, since the port's stop is at the west end. The nearest stop can
+# lie past the line, and its feed then doubles back along the strip. In the
+# narrow outline the south stops stand 3 to 9 um further west, and both
+# channels were fed from the stop past them (run cts_narrow_06).
+proc spine_south_feed {x} {
+  global spine_stops
+  set best ""
+  foreach stop $spine_stops {
+    lassign $stop net stop_x stop_y name
+    if {![string match spine_south_* $name] || $stop_x > $x + 0.5} {
+      continue
+    }
+    if {$best eq "" || $stop_x > [lindex $best 1]} {
+      set best $stop
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 99 "no south spine stop lies west of [format %.1f $x] um"
+  }
+  puts [format "clock spine: line at %.1f um fed from %s at %.1f um" $x [lindex $best 3] [lindex $best 1]]
+  return [lindex $best 0]
+}
+
 # the nearest stop to an instance among those in its lane
 proc spine_stop_for {lanes inst} {
   global spine_stops
@@ -457,13 +481,13 @@ proc tree_before {} {
     # channel nearest the port.
     spine_line spine_south $port_net [list [list $port_x $port_y] [list $port_x $south_line] \
       [list $east_line $south_line]]
-    spine_line spine_west [spine_stop_near $west_line $south_line] \
+    spine_line spine_west [spine_south_feed $west_line] \
       [list [list $west_line $south_line] [list $west_line $north_line]]
-    spine_line spine_east [spine_stop_near $east_line $south_line] \
+    spine_line spine_east [spine_south_feed $east_line] \
       [list [list $east_line $south_line] [list $east_line $north_line]]
     set index 0
     foreach line $channel_lines {
-      spine_line spine_channel$index [spine_stop_near $line $south_line] \
+      spine_line spine_channel$index [spine_south_feed $line] \
         [list [list $line $south_line] [list $line $north_line]]
       incr index
     }
