@@ -2,17 +2,21 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 [--placed] [--ideal] [--netlist LEVEL=FILE]... [--work DIR]"
+usage="usage: $0 [--placed] [--ideal] [--netlist LEVEL=FILE]... [--work DIR] [--corner CORNER]... [--views DIR]"
 work=build/flat
 placed=0
 clocks=propagated
 netlists=()
+corners=()
+views=""
 while [ $# -gt 0 ]; do
   case $1 in
     --placed) placed=1 ;;
     --ideal) clocks=ideal ;;
     --netlist) netlists+=("${2/=/ }"); shift ;;
     --work) work=$2; shift ;;
+    --corner) corners+=("$2"); shift ;;
+    --views) views=$2; shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
   shift
@@ -54,10 +58,14 @@ for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]:
     print(mode["name"], *mode["sdc"])' signoff/gemv_tile.toml) || { echo "0 passed, 1 failed"; exit 1; }
 
 # one session for each mode and corner, side by side
+# The views are held to the main mode, the first that the configuration lists.
+[ ${#corners[@]} -eq 0 ] && corners=(SS FF)
+main=${modes%%[[:space:]]*}
 sessions=()
-for corner in SS FF; do
+for corner in "${corners[@]}"; do
   while read -r mode sdc; do
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_CLOCKS=$clocks FLAT_WORK=$work \
+      FLAT_VIEWS=$([ "$mode" = "$main" ] && echo "$views") \
       FLAT_NETLISTS="${netlists[*]}" sta -no_splash -exit tests/flat_timing.tcl > "$work/$mode.$corner.log" 2>&1 &
     sessions+=("$mode.$corner")
   done <<< "$modes"

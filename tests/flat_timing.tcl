@@ -324,4 +324,143 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     "[picoseconds $skew] ps, earliest [picoseconds [lindex $earliest 1]] ps at [lindex $earliest 0] (at most 100$estimate)"
 }
 
+
+# clock tree paths of the views
+# A view counts from its clock pin and carries no derate. The arrivals are
+# taken again without the derates, each less the arrival at the pin the view
+# is entered by, and every level's Liberty of this corner is held to them.
+set views [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : ""}]
+if {$views eq ""} {
+  finish
+}
+set view_tolerance 5.0
+unset_timing_derate
+sta::find_timing_cmd 1
+
+# earliest and latest arrival of each clock edge at a pin, edge for edge
+proc edge_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] end]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+        if {$mark ne [dict get {rise ^ fall v} $edge]} continue
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+        set key [list $clock $edge $side]
+        if {![dict exists $found $key]} {
+          dict set found $key $time
+        } else {
+          dict set found $key [tcl::mathfunc::$side $time [dict get $found $key]]
+        }
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
+# extremes over the sinks of each level, keyed by clock, edge and side
+set extremes {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set group [lindex [split $name /] 0]
+  set level [expr {[dict exists $partitions $group] ? $group : "top"}]
+  dict for {key time} [edge_arrivals $pin] {
+    set side [lindex $key 2]
+    if {![dict exists $extremes $level $key]} {
+      dict set extremes $level $key [list $time $name]
+    } elseif {[tcl::mathfunc::$side $time [lindex [dict get $extremes $level $key] 0]] == $time} {
+      dict set extremes $level $key [list $time $name]
+    }
+  }
+}
+
+# clock tree paths in a view: pin, side and edge to value
+proc view_paths {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set paths {}
+  set start 0
+  while {[regexp -indices -start $start {\n    pin\("([^"]+)"\) \{} $text header name]} {
+    set start [string first "\n    \}\n" $text [lindex $header 1]]
+    set pin [string range $text {*}$name]
+    set body [string range $text [lindex $header 1] $start]
+    foreach {-> side rise fall} [regexp -all -inline {timing_sense : positive_unate;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([^"]+)"\);} $body] {
+      dict set paths $pin $side rise $rise
+      dict set paths $pin $side fall $fall
+    }
+  }
+  return $paths
+}
+
+set view [dict get {SS slow TT typ FF fast} $corner]
+set entries [list gemv_tile {} [lmap clock [all_clocks] {get_name $clock}]]
+foreach instance [lsort [dict keys $partitions]] {
+  lappend entries [dict get $partitions $instance] $instance clk
+}
+foreach {level instance clocks} $entries {
+  set label $level[expr {$instance eq "" ? "" : "/$instance"}]
+  set file $views/$level/${level}_$view.lib
+  if {![file exists $file]} {
+    judge 0 "view $label" "$file is missing"
+    continue
+  }
+  set paths [view_paths $file]
+  foreach clock $clocks {
+    if {$instance eq ""} {
+      set pin [lindex [get_property [get_clocks $clock] sources] 0]
+      set entry [get_full_name $pin]
+      set sinks [dict keys $extremes]
+    } else {
+      # A partition's pin has no timing node in the flat netlist, so its
+      # arrival is taken at the tile's buffer that drives it. The tile's wire
+      # to the pin then falls to the partition, and the figures are only shown.
+      set entry clk
+      set pin [lindex [sta::net_driver_pins [get_nets -of_objects [get_pins $instance/clk]]] 0]
+      set sinks [list $instance]
+    }
+    set start [edge_arrivals $pin]
+    if {![dict exists $paths $entry]} {
+      judge 0 "view $label/$clock" "no clock tree path on pin $entry in $file"
+      continue
+    }
+    foreach edge {rise fall} {
+      set compared {}
+      set worst 0.0
+      foreach side {min max} {
+        set best ""
+        foreach sink $sinks {
+          if {![dict exists $extremes $sink [list $clock $edge $side]]} continue
+          lassign [dict get $extremes $sink [list $clock $edge $side]] time name
+          if {$best eq "" || [tcl::mathfunc::$side $time [lindex $best 0]] == $time} {
+            set best [list $time $name]
+          }
+        }
+        if {$best eq "" || ![dict exists $start [list $clock $edge $side]]} {
+          lappend compared "$side none"
+          set worst 1e9
+          continue
+        }
+        set flat [expr {[lindex $best 0] - [dict get $start [list $clock $edge $side]]}]
+        set model [dict get $paths $entry $side $edge]
+        set difference [expr {$model - $flat}]
+        if {abs($difference) > $worst} {
+          set worst [expr {abs($difference)}]
+        }
+        lappend compared [format "%s %.1f against %.1f ps at %s" $side $model $flat [lindex $best 1]]
+      }
+      if {$instance eq ""} {
+        judge [expr {$worst <= $view_tolerance}] "view $label/$clock/$edge" \
+          "[join $compared {, }] (within $view_tolerance)"
+      } else {
+        puts "info  view $label/$clock/$edge: [join $compared {, }], from [get_full_name $pin]"
+      }
+    }
+  }
+}
+
 finish
