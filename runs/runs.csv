@@ -79,3 +79,4 @@ signoff_09,gemv_slice,signoff,2.0,0.0,5.9,0,0,3902.9,,"full run of the release_0
 signoff_09,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,,"full run of the release_01 front end into build/signoff at 5 threads after signoff_07; SIGNOFF PASS (28 checks)"
 signoff_09,gemv_tile,signoff,,,,,,,,"signoff run --only levels,electrical on route_tile_09 after the partitions' runs and the pending row's removal: both pass (SIGNOFF PARTIAL)"
 cts_narrow_06,gemv_tile_narrow,cts,-242.3,-13841.7,9.0,,,,39068,"make THREADS=4 cts-narrow with the spine branch lines fed from the last south stop short of each line (both channels had been fed from the stop past them); latest stop 409.1 to 379.5 ps at SS; port-register spread at the tree stage 13.3 ps TT and 16.5 ps FF (narrow_05 18.5 and 22.3, routed 47.1 and 51.8); routed estimate 27.0 and 28.7 ps from the base's tree-to-route change; not routed"
+views_05,gemv_tile,views,,,,,,,,"flow/views.tcl by hand on route_tile_09 at SS, TT and FF (one session a corner, 4 threads, scratch folder): write_timing_model wrote the network delay to the front end's pin without the front end's own tree; the paths are now written from the latency report without derates, from the port with the SDC's driver; clk at SS 471.2 to 584.8 ps (flat 473.2 to 584.8), TT 361.1 to 453.2 (361.9 to 455.5), FF 300.3 to 382.5 (300.6 to 384.1); partitions' views unchanged byte for byte and 1.6 to 6.1 ps under their latency in the tile; make views not run"
