@@ -146,17 +146,36 @@ proc eco_slew_buffers {} {
 # either corner, with setup slack to spare, gets delay cells at its own pin,
 # one at a time up to three, each re-timed. An endpoint without the setup
 # slack is reported and left.
+# Paths that start at an input port or a partition's pin, or end at a
+# partition's pin, are held to a boundary margin of 15 ps instead. Flat
+# timing read them up to 11.4 ps below this session on route_tile_09
+# (u_fwd_skid.spare_data[139]_reg -1.2 ps at FF), since a partition's view
+# keeps one delay for each arc, the late one, and flat input budgets count
+# from the mean arrival of the partitions' registers as well.
+set boundary_hold_margin 15.0
+proc boundary_path {path_end} {
+  foreach point [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+    set name [get_full_name $point]
+    if {[string first / $name] < 0 || [regexp {^u_(slice[0-9]|front)/} $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc eco_hold_cells {} {
-  global block dbu hold_floor
+  global block dbu hold_floor boundary_hold_margin
   set index 0
   set kept {}
   for {set round 1} {$round <= 3} {incr round} {
     set ends {}
     foreach scene {FF SS} {
       set found {}
-      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 \
-        -endpoint_path_count 1 -slack_max $hold_floor] {
-        lappend found [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $boundary_hold_margin] {
+        set slack [get_property $path_end slack]
+        if {$slack < $hold_floor || [boundary_path $path_end]} {
+          lappend found [get_full_name [get_property $path_end endpoint]] $slack
+        }
       }
       foreach {pin_name slack} $found {
         if {![dict exists $ends $pin_name] || $slack < [dict get $ends $pin_name]} {
@@ -186,7 +205,10 @@ proc eco_hold_cells {} {
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found_xy x y
+      if {!$found_xy} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       set driver ""
       foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} {
