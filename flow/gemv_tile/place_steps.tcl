@@ -85,6 +85,8 @@ proc place_before {} {
   block_reserve
   block_junctions
   anchor_adder_tree
+  anchor_skids
+  anchor_strips
 }
 
 # adder tree anchors
@@ -279,4 +281,229 @@ proc block_rows {left low right high} {
     }
   }
   return $count
+}
+
+# skid anchors
+# The activation and forward skid buffers are the tile's port registers on the
+# west and east edges. Placed freely, the activation skid's registers stood by
+# the front end's west pins, about 140 um from their ports, and the input paths
+# missed setup by up to 157.2 ps at SS (act_data[147] to front_act[147]_reg in
+# signoff_07) with 250 ps of wire and repeaters at TT, while the path on to the
+# front end had 282.7 ps to spare. The forward skid's registers stood by the
+# front end's east pins, and its outputs missed by up to 97.4 ps. The data
+# registers of both are therefore fixed along the end of their middle channel
+# nearer their ports during global placement (the activation skid's east of
+# the release logic), each bit's main and spare register side by side, and
+# released after it like the adder tree's anchors.
+# They are spread to about a third of the channel's area: packed at twice that
+# density, the blocks overflowed global routing around them. The forward
+# registers stay west of the narrow outline's edge.
+proc skid_bit {name} {
+  foreach {pattern base} {
+    {^front_act\[([0-9]+)\]_reg$} 0
+    {^u_act_skid\.spare_data\[([0-9]+)\]_reg$} 0
+    {^fwd_data\[([0-9]+)\]_reg$} 0
+    {^fwd_tag\[([0-9]+)\]_reg$} 256
+    {^u_fwd_skid\.spare_data\[([0-9]+)\]_reg$} 0
+  } {
+    if {[regexp $pattern $name -> bit]} {
+      return [expr {$base + $bit}]
+    }
+  }
+  if {$name eq "fwd_first_reg"} {
+    return 264
+  }
+  return -1
+}
+
+proc anchor_skids {} {
+  global west_x east_x slice_width south_strip slice_height channel_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {$south_strip + $slice_height + $channel_width / 2.0}]
+  set low [expr {$middle - $channel_width / 2.0 + 1.0}]
+  set levels 8
+  set level_step 1.08
+  set column_step 1.0
+  set groups [list \
+    act {^(front_act\[|u_act_skid\.spare_data\[)} [expr {$west_x + 7.5}] 1 \
+    fwd {^(fwd_data\[|fwd_tag\[|fwd_first_reg|u_fwd_skid\.spare_data\[)} \
+      [expr {$east_x + $slice_width - 1.5 - $column_step}] -1]
+  set anchored {}
+  foreach {group pattern edge direction} $groups {
+    set members {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp $pattern $name] && [string match *_reg $name]} {
+        set bit [skid_bit $name]
+        if {$bit < 0} {
+          utl::error FLW 95 "skid anchors: no bit for $name"
+        }
+        lappend members [list $bit $name $inst]
+      }
+    }
+    if {[llength $members] != 530} {
+      utl::error FLW 96 "skid anchors: [llength $members] $group registers, not 530"
+    }
+    set index 0
+    foreach member [lsort -integer -index 0 [lsort -dictionary -index 1 $members]] {
+      set x [expr {$edge + $direction * $column_step * ($index / $levels)}]
+      set y [expr {$low + $level_step * ($index % $levels)}]
+      set inst [lindex $member 2]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr index
+    }
+    set far [expr {$edge + $direction * $column_step * (($index - 1) / $levels)}]
+    puts [format "skid anchors: %d %s registers in x %.1f to %.1f um, y %.1f to %.1f um" \
+      [llength $members] $group [expr {min($edge, $far)}] [expr {max($edge, $far) + $column_step}] \
+      $low [expr {$low + $level_step * ($levels - 1)}]]
+  }
+  set ::skid_anchored $anchored
+  rename ::global_placement ::global_placement_skids
+  proc ::global_placement {args} {
+    ::global_placement_skids {*}$args
+    foreach inst $::skid_anchored {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# strip anchors
+# A strip's skid, release, near and far registers form a chain of plain
+# hops, whose wire length does not depend on where along its route each stage
+# stands. Placed freely, the weight skid and release stages of the east slices'
+# strips stood in the vertical channels, 150 to 240 um from their ports, and the
+# release logic by the front end's build report pins, so that its paths to the
+# skid's and release stages' clock-gate enables missed by up to 98.4 ps at the
+# tree stage. During global placement, every release stage register, and the
+# weight skid's registers of the east slices' fields and of the control bits,
+# are therefore fixed in the west strip at the height of the port pin of their
+# bit, spread over four columns. The release logic's registers stand at the
+# west end of the middle channel, beside the control pins, and the near
+# stages of the east slices' strips halfway along the north and south strips.
+# The west slices' skid registers, the far stages and all logic place freely.
+# With every skid register fixed as well, three to a row in three columns,
+# global placement diverged (GPL-0305).
+proc port_centre {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 97 "strip anchors: no port $name"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# the weight port of a beat bit: each slice's data and scale, then the tag, last and first
+proc beat_port {bit rows} {
+  set data [expr {16 * $rows}]
+  set scale [expr {$rows / 2}]
+  set field [expr {$data + $scale}]
+  if {$bit >= 4 * $field} {
+    set control [expr {$bit - 4 * $field}]
+    return [expr {$control < 8 ? "w_tag\[$control\]" : ($control == 8 ? "w_last" : "w_first")}]
+  }
+  set slice [expr {$bit / $field}]
+  set offset [expr {$bit % $field}]
+  if {$offset < $data} {
+    return "w_data\[[expr {$data * $slice + $offset}]\]"
+  }
+  return "w_scale\[[expr {$scale * $slice + $offset - $data}]\]"
+}
+
+proc anchor_strips {} {
+  global west_strip south_strip north_strip slice_height channel_width die_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [expr {[llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] {w_data*}]] / 64}]
+  set field [expr {16 * $rows + $rows / 2}]
+  set anchors {}
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set kind -1
+    if {[regexp {^head\[([0-9]+)\]_reg$} $name -> bit]} {
+      set kind 0
+    } elseif {[regexp {^head_(first|last)_reg$} $name -> control]} {
+      set bit [expr {4 * $field + ($control eq "last" ? 8 : 9)}]
+      set kind 0
+    } elseif {[regexp {^u_weight_skid\.spare_data\[([0-9]+)\]_reg$} $name -> bit]} {
+      set kind 1
+    } elseif {[regexp {^g_strip\[([0-3])\]\.release_data\[([0-9]+)\]_reg$} $name -> slice offset]} {
+      set bit [expr {$offset == $field ? 4 * $field + 8 : $field * $slice + $offset}]
+      set kind 2
+    } else {
+      continue
+    }
+
+    # every release stage, and the skid's registers of the east slices' fields and the control bits
+    if {$kind < 2 && [expr {$bit / $field}] in {0 2}} {
+      continue
+    }
+    set port [beat_port $bit $rows]
+    lassign [port_centre $port] port_x port_y
+    lappend anchors [list $inst $kind $bit $port_y]
+    dict incr counts $kind
+  }
+
+  # three registers a bit, spread over four columns of the west strip
+  set placed {}
+  foreach anchor [lsort -real -index 3 $anchors] {
+    lassign $anchor inst kind bit y
+    lappend placed [list $inst [expr {1.6 + 2.4 * ([llength $placed] % 4)}] $y]
+  }
+  set anchors $placed
+
+  # release logic at the west end of the middle channel, beside the control pins
+  global west_x south_y
+  set index 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match u_release.* $name] && [string match *_reg $name]} {
+      lappend anchors [list $inst [expr {$west_x + 1.0 + 1.4 * ($index % 4)}] \
+        [expr {$south_y + $slice_height + 1.0 + 0.54 * ($index / 4)}]]
+      incr index
+    }
+  }
+  dict set counts u_release $index
+
+  # near stages of the east slices' strips, halfway along the north and south strips
+  foreach slice {1 3} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
+    set index 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp "^g_strip\\\[$slice\\\]\\.near_data\\\[(\[0-9\]+)\\\]_reg\$" $name]} {
+        lappend anchors [list $inst [expr {100.0 + 1.6 * ($index / 8)}] [expr {$y + 1.08 * ($index % 8)}]]
+        incr index
+      }
+    }
+    dict set counts near$slice $index
+  }
+
+  set expected [dict create 0 [expr {2 * $field + 10}] 1 [expr {2 * $field + 10}] \
+    2 [expr {4 * ($field + 1)}] near1 [expr {$field + 1}] near3 [expr {$field + 1}] u_release 71]
+  dict for {key count} $expected {
+    if {![dict exists $counts $key] || [dict get $counts $key] != $count} {
+      utl::error FLW 98 "strip anchors: [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] $key registers, not $count"
+    }
+  }
+  set anchored {}
+  foreach anchor $anchors {
+    lassign $anchor inst x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+  }
+  puts "strip anchors: [llength $anchored] registers ([join [lmap {key count} $counts {format {%s %d} $key $count}] {, }])"
+  set ::strip_anchored $anchored
+  rename ::global_placement ::global_placement_strips
+  proc ::global_placement {args} {
+    ::global_placement_strips {*}$args
+    foreach inst $::strip_anchored {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
