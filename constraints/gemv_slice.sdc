@@ -32,14 +32,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # weight beat and reset, from the top's pipeline registers
-set inputs [get_ports {rst_n w_valid w_last w_data[*] w_scale[*]}]
-set_input_delay {*}$core -max 300 $inputs
-set_input_delay {*}$core -min 0 $inputs
+# Each hold budget is the earliest arrival after the mean clock that the
+# tile's sign-off reads at FF over the four slices, less 10 ps. The weight
+# bits come 2.2 ps after it at u_slice0 and keep none, the reset 36.0 ps.
+set_input_delay {*}$core -max 300 [get_ports {rst_n w_valid w_last w_data[*] w_scale[*]}]
+set_input_delay {*}$core -min 0 [get_ports {w_valid w_last w_data[*] w_scale[*]}]
+set_input_delay {*}$core -min 25 [get_ports rst_n]
 
 # table bus, from the front end's registers
-set inputs [get_ports {tb_valid tb_address[*] tb_data[*] tb_factor[*]}]
-set_input_delay {*}$core -max 300 $inputs
-set_input_delay {*}$core -min 0 $inputs
+# Hold budgets as above, from 23.9 ps on tb_data, 36.1 ps on tb_factor,
+# 38.5 ps on tb_valid and 70.0 ps on tb_address.
+set_input_delay {*}$core -max 300 [get_ports {tb_valid tb_address[*] tb_data[*] tb_factor[*]}]
+set_input_delay {*}$core -min 10 [get_ports {tb_data[*]}]
+set_input_delay {*}$core -min 25 [get_ports {tb_valid tb_factor[*]}]
+set_input_delay {*}$core -min 60 [get_ports {tb_address[*]}]
 set_output_delay {*}$core -max 770 [get_ports {tb_ready build_grant[*]}]
 set_output_delay {*}$core -min 0 [get_ports {tb_ready build_grant[*]}]
 

@@ -21,10 +21,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # every port has 2 ns outside
+# The table bus keeps its functional hold budgets, because the front end
+# launches it on the same clock in shift and the tile reads the same arrivals
+# there at FF.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$core -max 2000 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en scan_mode scan_in[*] w_valid w_last w_data[*] w_scale[*]}]
+set_input_delay {*}$core -min 10 [get_ports {tb_data[*]}]
+set_input_delay {*}$core -min 25 [get_ports {tb_valid tb_factor[*]}]
+set_input_delay {*}$core -min 60 [get_ports {tb_address[*]}]
 set_output_delay {*}$core -max 2000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

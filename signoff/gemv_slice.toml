@@ -20,24 +20,58 @@ sdc = ["constraints/gemv_slice_func.sdc", "constraints/gemv_slice.sdc"]
 name = "shift"
 sdc = ["constraints/gemv_slice_shift.sdc"]
 
-# every port in shift: 2 ns outside, as at the tile
+# every port in shift: 2 ns outside, as at the tile, and the table bus with
+# its functional hold budgets
 [[timing.port]]
-name = ["*"]
+name = ["rst_n", "w_*", "scan_*", "p_*", "tb_ready", "build_grant"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# weight beat and reset from the top's pipeline registers
 [[timing.port]]
-name = ["w_*", "rst_n"]
+name = ["tb_data"]
+modes = ["shift"]
+input_ns = [0.010, 2.0]
+
+[[timing.port]]
+name = ["tb_valid", "tb_factor"]
+modes = ["shift"]
+input_ns = [0.025, 2.0]
+
+[[timing.port]]
+name = ["tb_address"]
+modes = ["shift"]
+input_ns = [0.060, 2.0]
+
+# weight beat and reset from the top's pipeline registers, with the hold
+# budgets that the tile gives at FF
+[[timing.port]]
+name = ["w_*"]
 modes = ["func"]
 input_ns = [0.0, 0.30]
 
-# table bus from the front end's registers
 [[timing.port]]
-name = ["tb_valid", "tb_address", "tb_data", "tb_factor"]
+name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.025, 0.30]
+
+# table bus from the front end's registers, hold budgets as for the reset
+[[timing.port]]
+name = ["tb_data"]
+modes = ["func"]
+input_ns = [0.010, 0.30]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["tb_valid", "tb_factor"]
+modes = ["func"]
+input_ns = [0.025, 0.30]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["tb_address"]
+modes = ["func"]
+input_ns = [0.060, 0.30]
 output_ns = [0.0, 0.65]
 
 # ready and grant back to the front end's build pipeline across one channel,
