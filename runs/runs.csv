@@ -80,3 +80,6 @@ signoff_09,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,,"full run of the release_0
 signoff_09,gemv_tile,signoff,,,,,,,,"signoff run --only levels,electrical on route_tile_09 after the partitions' runs and the pending row's removal: both pass (SIGNOFF PARTIAL)"
 cts_narrow_06,gemv_tile_narrow,cts,-242.3,-13841.7,9.0,,,,39068,"make THREADS=4 cts-narrow with the spine branch lines fed from the last south stop short of each line (both channels had been fed from the stop past them); latest stop 409.1 to 379.5 ps at SS; port-register spread at the tree stage 13.3 ps TT and 16.5 ps FF (narrow_05 18.5 and 22.3, routed 47.1 and 51.8); routed estimate 27.0 and 28.7 ps from the base's tree-to-route change; not routed"
 views_05,gemv_tile,views,,,,,,,,"flow/views.tcl by hand on route_tile_09 at SS, TT and FF (one session a corner, 4 threads, scratch folder): write_timing_model wrote the network delay to the front end's pin without the front end's own tree; the paths are now written from the latency report without derates, from the port with the SDC's driver; clk at SS 471.2 to 584.8 ps (flat 473.2 to 584.8), TT 361.1 to 453.2 (361.9 to 455.5), FF 300.3 to 382.5 (300.6 to 384.1); partitions' views unchanged byte for byte and 1.6 to 6.1 ps under their latency in the tile; make views not run"
+route_slice_07,gemv_slice,cts,0.6,0.0,-1.5,,,,31006,"chains restitched along the tree's leaves after the tree stage (3269 of 3520 links within a leaf) and table-bus and reset hold budgets from the tile's FF timing; 506 hold cells (631 in route_slice_05); 47.16% util"
+route_slice_07,gemv_slice,route,15.8,0.0,10.1,0,0,,31173,"657 hold cells in place of 1004, 79 on scan links within a bank (407); global route 12.9 ps setup and 14.5 ps hold at FF; routed utilization 47.29% (floorplan check fails); first build with eco_repair 0: SIGNOFF FAIL on slack (tb_ready output setup -1.1 ps at SS; tb_address hold -21.2 ps at FF in shift) and record"
+route_slice_07,gemv_slice,signoff,0.4,0.0,8.4,0,0,3867.2,31173,"second build with eco_setup_margin 5: the ECO resized nothing and its router passes left setup 0.1 ps at the ECO; shift constraints with the table bus's hold budgets; signoff run --release SIGNOFF PASS (28 checks); 47.29% util; scan shift 2 of 2"

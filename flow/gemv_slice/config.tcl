@@ -64,7 +64,6 @@ set scan_by_bank 1
 set hold_cells {HB*xp67_ASAP7_75t_R}
 
 # post-route ECO
-# Two hold buffers at the scan input left 95 M1 and M2 spacing markers that the
-# router's first two passes did not reduce, so the routed layout is kept and
-# the 3 ps hold miss at FF stays open.
-set eco_repair 0
+# Sign-off read tb_ready 1.1 ps short of its 770 ps budget where the ECO read
+# +0.7 ps (run route_slice_07), so the ECO holds setup to 5 ps.
+set eco_setup_margin 5
