@@ -101,6 +101,10 @@ module gemv_tile #(
       head[(SLICE_SCALE+SLICE_DATA)*s +: SLICE_SCALE+SLICE_DATA];
   end
 
+  logic                  head_load;
+  logic                  head_spare_full;
+  logic [BEAT_WIDTH-1:0] head_spare;
+
   assign beat_in[BEAT_WIDTH-1 -: 10] = {w_first, w_last, w_tag};
   assign {head_first, head_last, head_tag} = head[BEAT_WIDTH-1 -: 10];
 
@@ -117,7 +121,10 @@ module gemv_tile #(
     .in_data     (beat_in),
     .out_valid   (head_valid),
     .out_ready   (head_pop),
-    .out_data    (head)
+    .out_data    (head),
+    .out_load    (head_load),
+    .spare_full  (head_spare_full),
+    .spare_out   (head_spare)
   );
 
 
@@ -165,6 +172,10 @@ module gemv_tile #(
     .head_first       (head_first),
     .head_last        (head_last),
     .head_tag         (head_tag),
+    .head_load        (head_load),
+    .spare_full       (head_spare_full),
+    .spare_tag        (head_spare[BEAT_WIDTH-3 -: 8]),
+    .in_tag           (w_tag),
     .head_pop         (head_pop),
     .beat_valid       (beat_valid),
     .beat_last        (beat_last),

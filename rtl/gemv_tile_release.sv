@@ -12,6 +12,10 @@ module gemv_tile_release #(
   input  logic        head_first,
   input  logic        head_last,
   input  logic [7:0]  head_tag,
+  input  logic        head_load,
+  input  logic        spare_full,
+  input  logic [7:0]  spare_tag,
+  input  logic [7:0]  in_tag,
   output logic        head_pop,
 
   output logic        beat_valid,
@@ -54,7 +58,10 @@ module gemv_tile_release #(
 
   logic       build_pending;
   logic       build_complete;
-  logic [7:0] tag_distance;
+  logic [1:0] pending_select;
+  logic [2:0] equal_by_head;
+  logic [2:0] older_by_head;
+  logic [1:0] head_select;
   logic       tag_equal;
   logic       tag_older;
   logic       result_room;
@@ -72,11 +79,54 @@ module gemv_tile_release #(
   // only the newest build can still be running, so with two pending the oldest is complete
   assign build_pending = pending_count != 2'd0;
   assign build_complete = pending_count == 2'd2 || timer_done;
-  assign tag_distance = head_tag - pending_tag[0];
-  assign tag_equal = tag_distance == 8'd0;
-  assign tag_older = tag_distance[7];
   assign result_room = credits >= CREDIT_BITS'(ROWS);
   assign block_room = !block_queue_full;
+
+  // The tag comparison is registered from the values that the head and the
+  // oldest pending tag take at the next edge, so that the decisions below
+  // start from a flop. Taken from the registers themselves, it set the
+  // release logic's longest paths to the skid's and release stages'
+  // clock-gate enables (missed by 30.7 ps at the tree stage). Every head
+  // candidate (held, spare, input port) is compared with every pending
+  // candidate (oldest, second, new build) and the results are selected
+  // after, so that a tag from the port passes one comparator only.
+  always_comb begin
+    pending_select = 2'd0;
+    if (build_taken) begin
+      pending_select = 2'd1;
+    end
+    if (build_start && (pending_count == 2'd0 || (pending_count == 2'd1 && build_taken))) begin
+      pending_select = 2'd2;
+    end
+  end
+
+  for (genvar h = 0; h < 3; h++) begin : g_head
+    logic [7:0] candidate;
+    logic [2:0] equal;
+    logic [2:0] older;
+
+    assign candidate = h == 0 ? head_tag : (h == 1 ? spare_tag : in_tag);
+
+    for (genvar p = 0; p < 3; p++) begin : g_pending
+      logic [7:0] pending;
+      logic [7:0] distance;
+
+      assign pending = p == 0 ? pending_tag[0] : (p == 1 ? pending_tag[1] : build_tag);
+      assign distance = candidate - pending;
+      assign equal[p] = candidate == pending;
+      assign older[p] = distance[7];
+    end
+
+    assign equal_by_head[h] = equal[pending_select];
+    assign older_by_head[h] = older[pending_select];
+  end
+
+  assign head_select = !head_load ? 2'd0 : (spare_full ? 2'd1 : 2'd2);
+
+  always_ff @(posedge clk) begin
+    tag_equal <= equal_by_head[head_select];
+    tag_older <= older_by_head[head_select];
+  end
 
   // decisions
   assign decide = head_valid && head_first && mode != FLUSH && build_pending;
@@ -216,6 +266,8 @@ module gemv_tile_release #(
       assert (!(build_start && pending_count == 2'd2 && !build_taken));
       assert (!(build_start && !timer_done));
       assert (credits <= CREDIT_BITS'(CREDITS));
+      assert (!head_valid || !build_pending || tag_equal == (head_tag == pending_tag[0]));
+      assert (!head_valid || !build_pending || tag_older == 1'((head_tag - pending_tag[0]) >> 7));
     end
   end
 

@@ -13,7 +13,11 @@ module gemv_tile_skid #(
 
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+
+  output logic             out_load,
+  output logic             spare_full,
+  output logic [WIDTH-1:0] spare_out
 );
 
   // main register drives the output, the spare register takes the beat that arrives while main is stalled
@@ -43,6 +47,12 @@ module gemv_tile_skid #(
       in_ready <= !spare_next;
     end
   end
+
+  // what out_data takes at the next edge, for decisions taken a cycle ahead
+  // out_data loads spare_out when spare_full, else in_data, and holds otherwise
+  assign out_load = main_load || !rst_n;
+  assign spare_full = spare_valid;
+  assign spare_out = spare_data;
 
   // data registers
   // Each group of GROUP_WIDTH bits has a gate pair of its own, the last group

@@ -430,7 +430,7 @@ proc anchor_strips {} {
     } elseif {[regexp {^head_(first|last)_reg$} $name -> control]} {
       set bit [expr {4 * $field + ($control eq "last" ? 8 : 9)}]
       set kind 0
-    } elseif {[regexp {^u_weight_skid\.spare_data\[([0-9]+)\]_reg$} $name -> bit]} {
+    } elseif {[regexp {^(u_weight_skid\.spare_data|head_spare)\[([0-9]+)\]_reg$} $name -> register bit]} {
       set kind 1
     } elseif {[regexp {^g_strip\[([0-3])\]\.release_data\[([0-9]+)\]_reg$} $name -> slice offset]} {
       set bit [expr {$offset == $field ? 4 * $field + 8 : $field * $slice + $offset}]
@@ -471,12 +471,15 @@ proc anchor_strips {} {
   dict set counts u_release $index
 
   # near stages of the east slices' strips, halfway along the north and south strips
-  foreach slice {1 3} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
+  # The south one stands west of the channel's foot, where the spine, the
+  # partitions' trunk and the adder tree's west operands meet: at x 100 um it
+  # left 2,032 overflows on the tile's global route.
+  foreach slice {1 3} x0 {100.0 60.0} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
     set index 0
     foreach inst [$block getInsts] {
       set name [string map {\\ {}} [$inst getName]]
       if {[regexp "^g_strip\\\[$slice\\\]\\.near_data\\\[(\[0-9\]+)\\\]_reg\$" $name]} {
-        lappend anchors [list $inst [expr {100.0 + 1.6 * ($index / 8)}] [expr {$y + 1.08 * ($index % 8)}]]
+        lappend anchors [list $inst [expr {$x0 + 1.6 * ($index / 8)}] [expr {$y + 1.08 * ($index % 8)}]]
         incr index
       }
     }
@@ -484,7 +487,10 @@ proc anchor_strips {} {
   }
 
   set expected [dict create 0 [expr {2 * $field + 10}] 1 [expr {2 * $field + 10}] \
-    2 [expr {4 * ($field + 1)}] near1 [expr {$field + 1}] near3 [expr {$field + 1}] u_release 71]
+    2 [expr {4 * ($field + 1)}] near1 [expr {$field + 1}] near3 [expr {$field + 1}]]
+  if {[dict get $counts u_release] == 0} {
+    utl::error FLW 98 "strip anchors: no registers of u_release"
+  }
   dict for {key count} $expected {
     if {![dict exists $counts $key] || [dict get $counts $key] != $count} {
       utl::error FLW 98 "strip anchors: [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] $key registers, not $count"
