@@ -83,3 +83,5 @@ views_05,gemv_tile,views,,,,,,,,"flow/views.tcl by hand on route_tile_09 at SS, 
 route_slice_07,gemv_slice,cts,0.6,0.0,-1.5,,,,31006,"chains restitched along the tree's leaves after the tree stage (3269 of 3520 links within a leaf) and table-bus and reset hold budgets from the tile's FF timing; 506 hold cells (631 in route_slice_05); 47.16% util"
 route_slice_07,gemv_slice,route,15.8,0.0,10.1,0,0,,31173,"657 hold cells in place of 1004, 79 on scan links within a bank (407); global route 12.9 ps setup and 14.5 ps hold at FF; routed utilization 47.29% (floorplan check fails); first build with eco_repair 0: SIGNOFF FAIL on slack (tb_ready output setup -1.1 ps at SS; tb_address hold -21.2 ps at FF in shift) and record"
 route_slice_07,gemv_slice,signoff,0.4,0.0,8.4,0,0,3867.2,31173,"second build with eco_setup_margin 5: the ECO resized nothing and its router passes left setup 0.1 ps at the ECO; shift constraints with the table bus's hold budgets; signoff run --release SIGNOFF PASS (28 checks); 47.29% util; scan shift 2 of 2"
+cts_tile_09,gemv_tile,cts,1.0,0.0,9.7,,,,41871,"tree-stage trials at 4 threads on the release stage, reset copies, chain ends and anchors (commits 6e3ac84 to 5bde39f, partitions of release_01): trial 7 (09a9ed7) -30.7 / -133.9 ps with 4 placement overflows; trial 9 (registered tag comparison) +1.0 / 0.0 ps with 150"
+route_tile_10,gemv_tile,route,,,,2032,,,,"make THREADS=4 on cts_tile_09 trial 7 (commit 09a9ed7); stopped in its global route, which left 2,032 overflows at the foot of the west channel"
