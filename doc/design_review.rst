@@ -512,10 +512,11 @@ the last flag).
        strip, so that their registers spill away and the release paths leave
        the region again.
      - high
-     - With 199 bits a strip the four stages add 796 flops. Their placement
-       and the release paths are read at the tree stage and on global
-       routes, where a stage found away from the west strip gets an anchor.
-     - tree stage and global route of the routed tile
+     - With 199 bits a strip the four stages add 796 flops. Placed freely,
+       the east strips' release stages did stand in the vertical channels,
+       so every release stage register is now fixed in the west strip at
+       its pin's height during global placement.
+     - cts_tile_09 (trials 3, 6 and 7)
    * - D36
      - A valid register clocked through its own stage's gate would hold a
        stale 1 after the last beat, and the slice would take phantom beats.
@@ -527,10 +528,12 @@ the last flag).
      - Moving the activation skid to the west edge sends the front end's
        ready across the tile to 512 gated registers.
      - medium
-     - The anchors were withdrawn for global-route overflow, so the skid's
-       ready path is as before. The input paths are read again on the
-       routed tile.
-     - slack at sign-off
+     - Packed at the ports the anchors overflowed global routing, and the
+       skid registers are now spread along the channel's west end, about
+       20 to 87 um from the ports, with the ready path 65 um shorter than
+       before at most. The ready and input paths are read on the routed
+       tile.
+     - cts_tile_09; slack at sign-off
    * - D38
      - The front end's 300 ps input budget is asserted, not derived.
      - low
@@ -570,8 +573,9 @@ the last flag).
      - The forward registers west of the narrow edge stand 26 um from the
        base's east ports.
      - low
-     - Withdrawn with the anchors. The output paths are read on the routed
-       tile of both revisions.
+     - The forward registers are spread along x 310 to 377 um, 35 to 100 um
+       from the base's ports. The output paths are read on the routed tile
+       of both revisions.
      - slack at sign-off, both revisions
    * - D44
      - The 2 in 255 - 2 - 3 is not named.
