@@ -483,8 +483,8 @@ Release stage, chain ends and port registers
 
 The changed plan (Top: the release stage ahead of the near and far stages,
 with the release delay from the new depth; Scan and clock gating: chains that
-start and end in the top flops nearest their ports; a first form of port
-register anchors in the middle channels, since withdrawn) was read against the
+start and end in the top flops nearest their ports; the first, packed form of port
+register anchors in the middle channels, later spread) was read against the
 requirements by one reviewer who had no part in it and was given only those
 and the plan. Findings D34 to D46 follow. The reviewer's area figures assumed
 792 bits a strip, where a strip carries 199 (192 weight bits, 6 scale bits and
