@@ -594,3 +594,104 @@ the last flag).
      - low
      - They are the shift-mode constraints (Clocks, resets and modes).
      - shift-mode slack at sign-off
+
+Registered tag comparison, anchors and slice chains
+---------------------------------------------------
+
+The plan as changed by the registered tag comparison, the placement anchors
+and the slice's re-stitched chains and hold budgets was read against the
+requirements by one reviewer who had no part in those changes and was given
+only the requirements, the plan and the change. The reading came after the
+tree-stage trials (cts_tile_09) and while the routed run route_tile_11 was
+going on. Findings D47 to D57 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D47
+     - Selected by the skid's load and the release decision alone, the
+       registered comparison would read a stale oldest tag when a build
+       report enters an empty queue, or after a release that does not pop
+       the queue.
+     - high
+     - None needed in the design. The pending candidate is selected by the
+       same conditions that update the oldest tag (a build taken, a report
+       into an empty queue or into a queue of one being taken), and the head
+       candidate by the skid's load and its spare register. An assertion in
+       ``u_release`` compares the registered result with the registers in
+       every cycle with a head and a pending build. The plan now names the
+       selectors.
+     - every bench run (assertion), ``pairing``, ``multiblock``, ``reset_pulse``
+   * - D48
+     - The slice's hold budgets were read at FF in functional mode on a tile
+       placed before the anchors and reset copies, and are used at SS, in
+       shift mode and on the re-placed tile.
+     - high
+     - Open. The tile's sign-off times each slice's inputs with the budgets in
+       its views at every corner and mode, and flat timing reads them without
+       views. Both run on route_tile_11, the first tile on those views.
+     - slack at sign-off and flat hold of route_tile_11
+   * - D49
+     - About 4,000 flops in the 12 um west strip, and fixed registers that
+       share a pin's height, can overfill it and stop global placement.
+     - medium
+     - The fixed registers take four columns in turn, and the west slices'
+       skid registers place freely. A form with every skid register fixed
+       diverged (GPL-0305) and was dropped.
+     - cts_tile_09 (trials 5 to 9); global route of route_tile_11
+   * - D50
+     - A near stage halfway along the south route would land on the adder
+       tree's anchors and the channel's foot.
+     - medium
+     - The south near stage stands at x 60 to 100 um, under ``u_slice2``,
+       after the global route of route_tile_10 overflowed at x 100 to 140 um.
+     - route_tile_10; global route of route_tile_11
+   * - D51
+     - The narrow revision's placement under the anchors is not defined.
+     - medium
+     - The narrow revision takes the base's legalised placement. Every anchor
+       lies west of the narrow edge (the forward skid's at x 377 um at most).
+     - narrow floorplan stage; pin comparison
+   * - D52
+     - Unreset comparison registers hold X after reset.
+     - low
+     - None needed. They are read only with a head and a pending build, both
+       reset to none, and the four-state reset run passes. They are plain
+       flops on the free clock and join the clk chains.
+     - tests/reset_x/run.py (11 of 11); scan shift on the final netlists
+   * - D53
+     - The plan does not say how the slice's banks are split between its two
+       chains after the re-stitch.
+     - low
+     - The re-stitch keeps both chains' lengths (1,761 and 1,760) and ports,
+       and traces each chain from its port against the report.
+     - route_slice_07; scan shift on the slice's final netlist
+   * - D54
+     - Tag order across the wrap point is not stated.
+     - low
+     - Tags are 8 bits and compared modulo 256 by the sign of their
+       difference, as before the change.
+     - ``pairing``
+   * - D55
+     - Anchor coordinates and congestion bars are not stated.
+     - low
+     - The coordinates are in the placement step, derived from the pins
+       and the floorplan. The route stage's bar is 100 overflows.
+     - route stage
+   * - D56
+     - The budget table rests on Liberty views and typical-only SRAM
+       views, so it is an estimate.
+     - low
+     - The plan now marks it as such.
+     - plan text
+   * - D57
+     - No routed tile yet carries the anchors or the new slice views.
+     - low
+     - route_tile_11 is the first. Its record states what was run.
+     - route_tile_11
