@@ -291,10 +291,11 @@ proc block_rows {left low right high} {
 # signoff_07) with 250 ps of wire and repeaters at TT, while the path on to the
 # front end had 282.7 ps to spare. The forward skid's registers stood by the
 # front end's east pins, and its outputs missed by up to 97.4 ps. The data
-# registers of both are therefore fixed along the end of their middle channel
+# and control registers of both are therefore fixed along the end of their middle channel
 # nearer their ports during global placement (the activation skid's east of
 # the release logic), each bit's main and spare register side by side, and
-# released after it like the adder tree's anchors.
+# released after it like the adder tree's anchors. Left free, the control
+# registers took act_valid 70.8 ps short at the tree stage (route_tile_11).
 # They are spread to about a third of the channel's area: packed at twice that
 # density, the blocks overflowed global routing around them. The forward
 # registers stay west of the narrow outline's edge.
@@ -313,6 +314,13 @@ proc skid_bit {name} {
   if {$name eq "fwd_first_reg"} {
     return 264
   }
+
+  # the control registers head each block, beside the valid and ready pins
+  set control [lsearch -exact {u_act_skid.spare_full_reg act_ready_reg front_act_valid_reg
+    u_fwd_skid.spare_full_reg front_fwd_ready_reg fwd_valid_reg} $name]
+  if {$control >= 0} {
+    return [expr {-2 - $control % 3}]
+  }
   return -1
 }
 
@@ -326,8 +334,9 @@ proc anchor_skids {} {
   set level_step 1.08
   set column_step 1.0
   set groups [list \
-    act {^(front_act\[|u_act_skid\.spare_data\[)} [expr {$west_x + 7.5}] 1 \
-    fwd {^(fwd_data\[|fwd_tag\[|fwd_first_reg|u_fwd_skid\.spare_data\[)} \
+    act {^(front_act\[|u_act_skid\.spare_data\[|u_act_skid\.spare_full_reg|act_ready_reg|front_act_valid_reg)} \
+      [expr {$west_x + 7.5}] 1 \
+    fwd {^(fwd_data\[|fwd_tag\[|fwd_first_reg|u_fwd_skid\.spare_data\[|u_fwd_skid\.spare_full_reg|front_fwd_ready_reg|fwd_valid_reg)} \
       [expr {$east_x + $slice_width - 1.5 - $column_step}] -1]
   set anchored {}
   foreach {group pattern edge direction} $groups {
@@ -336,14 +345,14 @@ proc anchor_skids {} {
       set name [string map {\\ {}} [$inst getName]]
       if {[regexp $pattern $name] && [string match *_reg $name]} {
         set bit [skid_bit $name]
-        if {$bit < 0} {
+        if {$bit == -1} {
           utl::error FLW 95 "skid anchors: no bit for $name"
         }
         lappend members [list $bit $name $inst]
       }
     }
-    if {[llength $members] != 530} {
-      utl::error FLW 96 "skid anchors: [llength $members] $group registers, not 530"
+    if {[llength $members] != 533} {
+      utl::error FLW 96 "skid anchors: [llength $members] $group registers, not 533"
     }
     set index 0
     foreach member [lsort -integer -index 0 [lsort -dictionary -index 1 $members]] {
