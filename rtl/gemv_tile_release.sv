@@ -55,6 +55,7 @@ module gemv_tile_release #(
   logic [7:0]             timer;
   logic                   timer_done;
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_next;
 
   logic       build_pending;
   logic       build_complete;
@@ -79,7 +80,6 @@ module gemv_tile_release #(
   // only the newest build can still be running, so with two pending the oldest is complete
   assign build_pending = pending_count != 2'd0;
   assign build_complete = pending_count == 2'd2 || timer_done;
-  assign result_room = credits >= CREDIT_BITS'(ROWS);
   assign block_room = !block_queue_full;
 
   // The tag comparison is registered from the values that the head and the
@@ -230,12 +230,18 @@ module gemv_tile_release #(
   end
 
   // result credits
+  // Room for a row block is registered from the next count, like the tag
+  // comparison, since it too set a path into the skid's gate enables.
+  assign credits_next = credits + CREDIT_BITS'(result_taken) - ((release_vector || next_block) ? CREDIT_BITS'(ROWS) : CREDIT_BITS'(0));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(CREDITS);
+      result_room <= 1'b1;
     end
     else begin
-      credits <= credits + CREDIT_BITS'(result_taken) - ((release_vector || next_block) ? CREDIT_BITS'(ROWS) : CREDIT_BITS'(0));
+      credits <= credits_next;
+      result_room <= credits_next >= CREDIT_BITS'(ROWS);
     end
   end
 
@@ -266,6 +272,7 @@ module gemv_tile_release #(
       assert (!(build_start && pending_count == 2'd2 && !build_taken));
       assert (!(build_start && !timer_done));
       assert (credits <= CREDIT_BITS'(CREDITS));
+      assert (result_room == (credits >= CREDIT_BITS'(ROWS)));
       assert (!head_valid || !build_pending || tag_equal == (head_tag == pending_tag[0]));
       assert (!head_valid || !build_pending || tag_older == 1'((head_tag - pending_tag[0]) >> 7));
     end
