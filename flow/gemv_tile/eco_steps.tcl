@@ -5,12 +5,16 @@
 # The routed tile of route_tile_07 missed hold by 49.8 ps at FF on weight
 # inputs, had 20 slews over the limit and 10 router markers. The ECO repairs
 # hold and slews on the extracted layout, which also sends the markers' nets
-# back to the router. Setup, 266 ps short at activation inputs and weight
-# stages whose routes run round the partitions, is a matter for placement
-# and stays out of it. The repairs build from global routes, so every net is
+# back to the router. The repairs build from global routes, so every net is
 # routed globally first.
+# Setup stayed out of the ECO while the tile missed it by 200 ps and more
+# across the tile, which only placement and the pipeline could mend. With the
+# release stage, the registered release decisions and the anchors, the tree
+# stage left single paths of up to 95.3 ps (fwd_ready through a hold buffer
+# into the forward skid's gate enables, route_tile_12), which the ECO's
+# setup repair takes on as well.
 set eco_repair 1
-set eco_setup_repair 0
+set eco_setup_repair 1
 set eco_design_repair 1
 set eco_global_route 1
 set eco_limits {-max_iterations 1000}
