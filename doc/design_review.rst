@@ -602,7 +602,7 @@ The plan as changed by the registered tag comparison, the placement anchors
 and the slice's re-stitched chains and hold budgets was read against the
 requirements by one reviewer who had no part in those changes and was given
 only the requirements, the plan and the change. The reading came after the
-tree-stage trials (cts_tile_09) and while the routed run route_tile_11 was
+tree-stage trials (cts_tile_09) and while the routed run route_tile_12 was
 going on. Findings D47 to D57 follow.
 
 .. list-table::
@@ -635,8 +635,8 @@ going on. Findings D47 to D57 follow.
      - high
      - Open. The tile's sign-off times each slice's inputs with the budgets in
        its views at every corner and mode, and flat timing reads them without
-       views. Both run on route_tile_11, the first tile on those views.
-     - slack at sign-off and flat hold of route_tile_11
+       views. Both run on route_tile_12, the first tile on those views.
+     - slack at sign-off and flat hold of route_tile_12
    * - D49
      - About 4,000 flops in the 12 um west strip, and fixed registers that
        share a pin's height, can overfill it and stop global placement.
@@ -644,14 +644,14 @@ going on. Findings D47 to D57 follow.
      - The fixed registers take four columns in turn, and the west slices'
        skid registers place freely. A form with every skid register fixed
        diverged (GPL-0305) and was dropped.
-     - cts_tile_09 (trials 5 to 9); global route of route_tile_11
+     - cts_tile_09 (trials 5 to 9); global route of route_tile_12
    * - D50
      - A near stage halfway along the south route would land on the adder
        tree's anchors and the channel's foot.
      - medium
      - The south near stage stands at x 60 to 100 um, under ``u_slice2``,
        after the global route of route_tile_10 overflowed at x 100 to 140 um.
-     - route_tile_10; global route of route_tile_11
+     - route_tile_10; global route of route_tile_12
    * - D51
      - The narrow revision's placement under the anchors is not defined.
      - medium
@@ -693,5 +693,5 @@ going on. Findings D47 to D57 follow.
    * - D57
      - No routed tile yet carries the anchors or the new slice views.
      - low
-     - route_tile_11 is the first. Its record states what was run.
-     - route_tile_11
+     - route_tile_12 is the first. Its record states what was run.
+     - route_tile_12

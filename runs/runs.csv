@@ -85,3 +85,4 @@ route_slice_07,gemv_slice,route,15.8,0.0,10.1,0,0,,31173,"657 hold cells in plac
 route_slice_07,gemv_slice,signoff,0.4,0.0,8.4,0,0,3867.2,31173,"second build with eco_setup_margin 5: the ECO resized nothing and its router passes left setup 0.1 ps at the ECO; shift constraints with the table bus's hold budgets; signoff run --release SIGNOFF PASS (28 checks); 47.29% util; scan shift 2 of 2"
 cts_tile_09,gemv_tile,cts,1.0,0.0,9.7,,,,41871,"tree-stage trials at 4 threads on the release stage, reset copies, chain ends and anchors (commits 6e3ac84 to 5bde39f, partitions of release_01): trial 7 (09a9ed7) -30.7 / -133.9 ps with 4 placement overflows; trial 9 (registered tag comparison) +1.0 / 0.0 ps with 150"
 route_tile_10,gemv_tile,route,,,,2032,,,,"make THREADS=4 on cts_tile_09 trial 7 (commit 09a9ed7); stopped in its global route, which left 2,032 overflows at the foot of the west channel"
+route_tile_11,gemv_tile,cts,-70.8,-146.2,9.5,,,,42000,"make THREADS=4 from commit 5bde39f with the slice of route_slice_07; stopped after the tree stage, where act_valid reached the activation skid's free control registers 70.8 ps short (fixed by anchoring them, commit after it)"
