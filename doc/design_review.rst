@@ -602,8 +602,8 @@ The plan as changed by the registered tag comparison, the placement anchors
 and the slice's re-stitched chains and hold budgets was read against the
 requirements by one reviewer who had no part in those changes and was given
 only the requirements, the plan and the change. The reading came after the
-tree-stage trials (cts_tile_09) and while the routed run route_tile_12 was
-going on. Findings D47 to D57 follow.
+tree-stage trials (cts_tile_09), while route_tile_11 was being built, and
+before the routed run route_tile_12. Findings D47 to D57 follow.
 
 .. list-table::
    :header-rows: 1
