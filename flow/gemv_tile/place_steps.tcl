@@ -391,8 +391,12 @@ proc anchor_skids {} {
 # are therefore fixed in the west strip at the height of the port pin of their
 # bit, spread over four columns. The release logic's registers stand at the
 # west end of the middle channel, beside the control pins, and the near
-# stages of the east slices' strips halfway along the north and south strips.
-# The west slices' skid registers, the far stages and all logic place freely.
+# stages of the east slices' strips halfway along the north and south strips,
+# and their far stages in the east channel along the slices.
+# Left free, a far register of u_slice1's strip stood at the north-west corner
+# and its net to the slice crossed the front end, where no layer below M7
+# runs (154 overflowing cells at placement, route_tile_12). The west slices'
+# skid registers and all logic place freely.
 # With every skid register fixed as well, three to a row in three columns,
 # global placement diverged (GPL-0305).
 proc port_centre {name} {
@@ -495,8 +499,26 @@ proc anchor_strips {} {
     dict set counts near$slice $index
   }
 
+  # far stages of the east slices' strips in the east channel, along the slices
+  global front_x front_width
+  foreach slice {1 3} {
+    set box [[$block findInst u_slice$slice] getBBox]
+    set low [expr {[$box yMin] / double($dbu) + 2.0}]
+    set index 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp "^g_strip\\\[$slice\\\]\\.far_data\\\[(\[0-9\]+)\\\]_reg\$" $name]} {
+        lappend anchors [list $inst [expr {$front_x + $front_width + 1.5 + 2.2 * ($index % 4)}] \
+          [expr {$low + 2.0 * ($index / 4)}]]
+        incr index
+      }
+    }
+    dict set counts far$slice $index
+  }
+
   set expected [dict create 0 [expr {2 * $field + 10}] 1 [expr {2 * $field + 10}] \
-    2 [expr {4 * ($field + 1)}] near1 [expr {$field + 1}] near3 [expr {$field + 1}]]
+    2 [expr {4 * ($field + 1)}] near1 [expr {$field + 1}] near3 [expr {$field + 1}] \
+    far1 [expr {$field + 1}] far3 [expr {$field + 1}]]
   if {[dict get $counts u_release] == 0} {
     utl::error FLW 98 "strip anchors: no registers of u_release"
   }
