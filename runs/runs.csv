@@ -86,3 +86,4 @@ route_slice_07,gemv_slice,signoff,0.4,0.0,8.4,0,0,3867.2,31173,"second build wit
 cts_tile_09,gemv_tile,cts,1.0,0.0,9.7,,,,41871,"tree-stage trials at 4 threads on the release stage, reset copies, chain ends and anchors (commits 6e3ac84 to 5bde39f, partitions of release_01): trial 7 (09a9ed7) -30.7 / -133.9 ps with 4 placement overflows; trial 9 (registered tag comparison) +1.0 / 0.0 ps with 150"
 route_tile_10,gemv_tile,route,,,,2032,,,,"make THREADS=4 on cts_tile_09 trial 7 (commit 09a9ed7); stopped in its global route, which left 2,032 overflows at the foot of the west channel"
 route_tile_11,gemv_tile,cts,-70.8,-146.2,9.5,,,,42000,"make THREADS=4 from commit 5bde39f with the slice of route_slice_07; stopped after the tree stage, where act_valid reached the activation skid's free control registers 70.8 ps short (fixed by anchoring them, commit after it)"
+route_tile_12,gemv_tile,route,,,,,,,42408,"make THREADS=4 from commit 00f40b2 (tree stage -95.3 / -163.9 ps at SS on fwd_ready through a hold buffer); stopped after 55 minutes in its global route, whose extra rounds did not converge on a far register's net across the front end"
