@@ -390,13 +390,15 @@ proc anchor_skids {} {
 # weight skid's registers of the east slices' fields and of the control bits,
 # are therefore fixed in the west strip at the height of the port pin of their
 # bit, spread over four columns. The release logic's registers stand at the
-# west end of the middle channel, beside the control pins, and the near
-# stages of the east slices' strips halfway along the north and south strips,
-# and their far stages in the east channel along the slices.
-# Left free, a far register of u_slice1's strip stood at the north-west corner
-# and its net to the slice crossed the front end, where no layer below M7
-# runs (154 overflowing cells at placement, route_tile_12). The west slices'
-# skid registers and all logic place freely.
+# west end of the middle channel, beside the control pins. The near stages of
+# the east slices' strips stand at the west end of the north and south strips
+# and the far stages at their east end, so that each hop runs along one strip
+# and the placement's buffering, which follows straight estimates, never takes
+# a hop across a partition. The slices' weight pins face the east strip. With
+# the near stages halfway and the far stages in the east channel, such hops
+# crossed the front end, where no layer below M7 runs, and global routing did
+# not converge (route_tile_12, and trials after it). The west slices' skid
+# registers and all logic place freely.
 # With every skid register fixed as well, three to a row in three columns,
 # global placement diverged (GPL-0305).
 proc port_centre {name} {
@@ -487,11 +489,11 @@ proc anchor_strips {} {
   # The south one stands west of the channel's foot, where the spine, the
   # partitions' trunk and the adder tree's west operands meet: at x 100 um it
   # left 2,032 overflows on the tile's global route.
-  foreach slice {1 3} x0 {100.0 60.0} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
+  foreach slice {1 3} x0 {14.0 14.0} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
     set index 0
     foreach inst [$block getInsts] {
       set name [string map {\\ {}} [$inst getName]]
-      if {[regexp "^g_strip\\\[$slice\\\]\\.near_data\\\[(\[0-9\]+)\\\]_reg\$" $name]} {
+      if {[regexp "^g_strip\\\[$slice\\\]\\.(near_data\\\[\[0-9\]+\\\]|u_near\\.valid)_reg\$" $name]} {
         lappend anchors [list $inst [expr {$x0 + 1.6 * ($index / 8)}] [expr {$y + 1.08 * ($index % 8)}]]
         incr index
       }
@@ -499,17 +501,15 @@ proc anchor_strips {} {
     dict set counts near$slice $index
   }
 
-  # far stages of the east slices' strips in the east channel, along the slices
-  global front_x front_width
-  foreach slice {1 3} {
-    set box [[$block findInst u_slice$slice] getBBox]
-    set low [expr {[$box yMin] / double($dbu) + 2.0}]
+  # far stages of the east slices' strips at the east end of the same strips
+  global east_x slice_width
+  foreach slice {1 3} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
+    set right [expr {$east_x + $slice_width - 2.0}]
     set index 0
     foreach inst [$block getInsts] {
       set name [string map {\\ {}} [$inst getName]]
-      if {[regexp "^g_strip\\\[$slice\\\]\\.far_data\\\[(\[0-9\]+)\\\]_reg\$" $name]} {
-        lappend anchors [list $inst [expr {$front_x + $front_width + 1.5 + 2.2 * ($index % 4)}] \
-          [expr {$low + 2.0 * ($index / 4)}]]
+      if {[regexp "^g_strip\\\[$slice\\\]\\.(far_data\\\[\[0-9\]+\\\]|u_far\\.valid)_reg\$" $name]} {
+        lappend anchors [list $inst [expr {$right - 1.6 * ($index / 8)}] [expr {$y + 1.08 * ($index % 8)}]]
         incr index
       }
     }
@@ -517,8 +517,8 @@ proc anchor_strips {} {
   }
 
   set expected [dict create 0 [expr {2 * $field + 10}] 1 [expr {2 * $field + 10}] \
-    2 [expr {4 * ($field + 1)}] near1 [expr {$field + 1}] near3 [expr {$field + 1}] \
-    far1 [expr {$field + 1}] far3 [expr {$field + 1}]]
+    2 [expr {4 * ($field + 1)}] near1 [expr {$field + 2}] near3 [expr {$field + 2}] \
+    far1 [expr {$field + 2}] far3 [expr {$field + 2}]]
   if {[dict get $counts u_release] == 0} {
     utl::error FLW 98 "strip anchors: no registers of u_release"
   }
