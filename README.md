@@ -27,6 +27,21 @@ signed off either: setup -247.6 ps, hold -2.2 ps at FF and port-register
 skew at TT and FF (signoff_08). Release 1.0 is not named, since no
 `make signoff` from a clean checkout has given SIGNOFF PASS at every level.
 
+Main has since changed the tile's RTL and flow at the causes of those misses
+(commits 6e3ac84 to b855e16): a release stage ahead of the strip stages,
+release decisions from a registered tag comparison and credit count, reset
+copies for every strip stage and skid buffer, scan chains that start and end
+beside their ports, placement anchors for the strip and port registers, and a
+boundary hold margin in the tile's ECO. On the tree stage these took the
+tile's setup at SS from -120.2 ps (cts_tile_08's first build) to between
++1.0 ps and -99.5 ps, depending on the anchors (runs/cts_tile_09.rst). No
+tile on this RTL has been routed yet: route_tile_10 and route_tile_12 were
+stopped in global routing on nets that the placement's buffering took across
+the front end, and route_tile_13 was still routing when this README was
+written. The figures of the table below are therefore those of the last
+routed tile, on the RTL before these changes, except where a row names a
+newer run.
+
 ## Rows per slice
 
 The sizing parameter `ROWS` is 12, chosen from the trial synthesis as the value
@@ -51,7 +66,7 @@ timing views, which are typical only, are estimates.
 | Gate-level bench | every run passes | 24 of 24 items on each level (synthesized and final netlists) | signoff_02 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 17 of 20, front end 29 of 30 and 20 of 20, tile 27 of 30 and 16 of 20 | signoff_02, runs/bench_mutants.rst |
 | Coverage | 90% of lines and branches | slice 100% and 100%, front end 100% and 99.7%, tile 100% and 99.8% | signoff_02 |
-| Utilization, slice | 46% | 46.10% placed, 47.57% routed (a miss, see runs/route_slice_05.rst) | slice_06 |
+| Utilization, slice | 46% | 46.10% placed, 47.29% routed (a miss after two attempts; chains along the tree's leaves and input hold budgets took it from 47.57%); slice SIGNOFF PASS with `--release` at +0.4 ps of setup | route_slice_07 (runs/route_slice_07.rst) |
 | Utilization, front end | 53% | 52.41% placed, 53.08% routed | front_08 |
 | Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | cts_tile_02 (floorplan check) |
 | Channels between partitions | 12 um at most | 12 um | cts_tile_02 (floorplan check) |
@@ -63,8 +78,8 @@ timing views, which are typical only, are estimates.
 | DRC, LVS | clean | slice and front end pass; tile: routing 0 violations, lvs clean, DRC deck passes (219 of 1,092 windows) | release_01; tile signoff_07 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (signoff_05's netlists, unchanged since), tile 12 of 12 with the partitions' netlists | tests/scan/run.py on route_tile_09's netlists |
 | Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py at commit 5ea82d1 |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from route_tile_07's placement, routed by make with 0 markers; setup -247.6 ps at SS, hold -2.2 ps at FF (3 endpoints), port skew 51.8 ps at FF against 45.5; pins pass (1,505 signal pins) | narrow_05, signoff_08 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | written by make for both revisions and every level from route_tile_09, narrow_05 and the partitions of release_01; one extraction serves all three corners; the tiles' FF models give clock tree paths (base 176.3 to 182.3 ps) that flat timing at FF (308.4 to 370.7 ps) does not bear out, not explained | views_04 |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from route_tile_07's placement, routed by make with 0 markers; setup -247.6 ps at SS, hold -2.2 ps at FF (3 endpoints), port skew 51.8 ps at FF against 45.5 (cause found and fixed at the tree stage: 13.3 ps at TT, 16.5 ps at FF, not routed since); pins pass (1,505 signal pins) | narrow_05, signoff_08, cts_narrow_06 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | written by make for both revisions and every level from route_tile_09, narrow_05 and the partitions of release_01; one extraction serves all three corners; the tiles' FF models gave clock tree paths (base 176.3 to 182.3 ps) 130 ps under flat timing, because write_timing_model stops a path at the partition's clock pin; flow/views.tcl now writes them from the latency report, within 3.7 ps of flat timing at SS, TT and FF, and tests/flat_timing.sh holds the views to it (`--views`); `make views` has not been run since | views_04, views_05 |
 | Power (TT, bench activity) | reported | slice 34.1 mW, front end 36.8 mW, tile 197.0 mW with the partitions (estimates, typical-only SRAM views) | signoff_02 |
 
 ## Using it
@@ -116,46 +131,45 @@ their bars, constraints by mode, both partitions signed off with the
 release bars (release_01), and both revisions of the tile routed to GDS by
 make from an empty build folder (route_tile_09, narrow_05).
 
-The RTL is frozen at commit 8f84fd9 ("Declare the RTL freeze"). A later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+The RTL was frozen at commit 8f84fd9 ("Declare the RTL freeze") and is frozen
+again at commit bc383e9, the last of the changes below, each of which names
+the sign-off or tree-stage report that gave its reason. A later RTL change
+needs such a reason, named in its commit.
 
-Closed since signoff_05:
+Changed since signoff_07 and signoff_08, each at the cause that their
+reports name (a later RTL change needs such a reason, given in its commit):
 
-- Tile clock: the east half of the middle channel takes its spine from the
-  east channel, taps whose latest register comes after the 80th percentile
-  give up delay buffers, and the partitions' trunk is delayed no further
-  than their views' longest path allows (runs/cts_tile_08, review findings
-  D25 to D33 in doc/design_review.rst). Flat insertion delay went from
-  702.0 to 570.9 ps and skew from 102.7 to 82.9 ps at SS (route_tile_09).
-- Tile ECO: the slew and hold steps first written for the narrow revision
-  (flow/gemv_tile/eco_slew_hold.tcl) now run on the base too. The tile
-  passes hold (+6.4 ps) and the electrical check in signoff_07, and its
-  ECO router runs at 12 threads whatever THREADS says.
+- RTL: a release stage ahead of the near and far strip stages, each stage of
+  each strip with its own valid register and reset copy; the release delay
+  follows the depth (250 cycles). The release logic compares tags and counts
+  credits a cycle ahead, checked by assertions in every bench run. The bench
+  checks that no first weight beat reaches a slice before its table is
+  complete (margin 0 cycles in every run), and a release one cycle early
+  fails every run. `tb/run.sh` 12 of 12 at 256.00 cycles per block, the
+  four-state reset run 11 of 11.
+- Tile flow: scan chains that start and end in the top flops beside their
+  ports, unloaded spine ends removed (the 3 unannotated drivers of flat
+  timing), placement anchors for the strip and port registers, setup repair
+  and a 15 ps boundary hold margin in the ECO (runs/cts_tile_09.rst,
+  runs/flat_tile_01.rst), and the narrow revision's spine feed
+  (runs/cts_narrow_06.rst). Design review findings D34 to D57.
+- Slice: chains re-stitched along the clock tree's leaves, input hold
+  budgets from the tile's FF timing (runs/route_slice_07.rst).
+- Views: the tiles' clock tree paths now agree with flat timing
+  (runs/views_05.rst).
 
 Open, with the runs that show them (each miss is a row of
 `signoff/pending`). Neither revision of the tile is signed off.
 
-- Tile setup: -205.0 ps at SS on 281 endpoints (signoff_07), from release
-  logic across the tile to the weight stages of slice 3 and from the west
-  slices' scan outputs to their ports. Four attempts have missed; the
-  remaining cause is a cross-tile path of one cycle, which needs a pipeline
-  stage (an RTL change after the freeze) or the release logic placed by the
-  far stages.
-- Flat timing (tests/flat_timing.sh on route_tile_09): setup -215.6 ps at
-  SS and hold -1.2 ps at FF (u_fwd_skid), and its annotation check fails on
-  3 drivers without parasitics, not yet identified.
-- The tile's sign-off run signoff_07 also failed levels, because the
-  partitions' own runs of that session were written to another folder
-  than build/signoff, and electrical, on a pending row that no longer had a
-  miss (removed since). Both passed in a run with `--only
-  levels,electrical` once the partitions' runs stood in build/signoff. Its figures are not in `runs/signoff.csv`, which
-  takes a passing run with `--record`.
-- Narrow revision: setup -247.6 ps, hold -2.2 ps at FF on 3 weight-skid
-  inputs and port-register skew (51.8 ps at FF against 45.5) in signoff_08,
-  whose cause has not been analysed.
-- The routed slice is 1.6 points over its 46% utilization (47.57%), which
-  the floorplan check reports and `signoff/pending` lists.
+- No tile on the changed RTL and flow has been routed. The last tree stage
+  (route_tile_13) reads -99.5 ps at SS on fwd_ready through a placement hold
+  buffer into the forward skid's gate enables, which the ECO's setup repair
+  is to take on. Its route was still running at the time of writing.
+- The routed figures of signoff_07 and signoff_08 stand for the RTL before
+  the change. Flat timing, scan shift of the tile's final netlists and the
+  tile's sign-off have not been run on the changed design.
+- The routed slice is 1.3 points over its 46% utilization (47.29%) after two
+  attempts; the third is a wider outline.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst.
 - No `make signoff` of both revisions has run from a clean checkout since
