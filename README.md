@@ -32,9 +32,10 @@ Main has since changed the tile's RTL and flow at the causes of those misses
 release decisions from a registered tag comparison and credit count, reset
 copies for every strip stage and skid buffer, scan chains that start and end
 beside their ports, placement anchors for the strip and port registers, and a
-boundary hold margin in the tile's ECO. On the tree stage these took the
-tile's setup at SS from -120.2 ps (cts_tile_08's first build) to between
-+1.0 ps and -99.5 ps, depending on the anchors (runs/cts_tile_09.rst). No
+boundary hold margin in the tile's ECO. On the tree stage the worst setup
+at SS went from -56.5 ps (cts_tile_08, whose routed tile read -205.0 ps) to
++1.0 ps in the best trial (runs/cts_tile_09.rst) and -99.5 ps on the
+placement that is being routed, whose anchors differ. No
 tile on this RTL has been routed yet: route_tile_10 and route_tile_12 were
 stopped in global routing on nets that the placement's buffering took across
 the front end, and route_tile_13 was still routing when this README was
