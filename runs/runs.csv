@@ -87,3 +87,4 @@ cts_tile_09,gemv_tile,cts,1.0,0.0,9.7,,,,41871,"tree-stage trials at 4 threads o
 route_tile_10,gemv_tile,route,,,,2032,,,,"make THREADS=4 on cts_tile_09 trial 7 (commit 09a9ed7); stopped in its global route, which left 2,032 overflows at the foot of the west channel"
 route_tile_11,gemv_tile,cts,-70.8,-146.2,9.5,,,,42000,"make THREADS=4 from commit 5bde39f with the slice of route_slice_07; stopped after the tree stage, where act_valid reached the activation skid's free control registers 70.8 ps short (fixed by anchoring them, commit after it)"
 route_tile_12,gemv_tile,route,,,,,,,42408,"make THREADS=4 from commit 00f40b2 (tree stage -95.3 / -163.9 ps at SS on fwd_ready through a hold buffer); stopped after 55 minutes in its global route, whose extra rounds did not converge on a far register's net across the front end"
+route_tile_13,gemv_tile,cts,-99.5,-211.1,7.3,154,,,42193,"make THREADS=4 from commit b855e16 (slice of route_slice_07): 154 overflows at placement (u_reset.core_sync_n across the front end), tree stage misses on fwd_ready through a placement hold buffer into the forward skid's gate enables; its global route was still in extra rounds, disabling clock nets' rules in the west strip, after 40 minutes, and the run did not finish"
