@@ -121,4 +121,13 @@ partitions' trunk and the adder tree's west operands::
     Total          5200943       1277288           24.56%             8 / 11 / 2032
 
 Those anchors moved from x 100 to 60 um in commit 5bde39f, after trial 9.
-Nothing after trial 9 was judged at the tree stage before the routed run.
+Later placements put the near and far stages of the east slices' strips at
+the two ends of the north and south strips (commit b855e16), whose placement
+(route_tile_13, 154 overflows, all on the reset synchronizer's net across the
+front end) is pictured below. Its tree stage read -99.5 / -211.1 ps at SS,
+the worst path ``fwd_ready`` through a placement hold buffer into the forward
+skid's gate enables, and its global route had not converged when the session
+ended.
+
+.. image:: cts_tile_09.png
+   :width: 100%
