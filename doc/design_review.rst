@@ -795,3 +795,96 @@ was routed. Findings D58 to D68 follow.
      - low
      - Comments cut to a label and the reason, the variable removed.
      - flow/gemv_tile/gate_guard.tcl, crossings.tcl
+
+Release cluster, spine stops and ECO keep-out
+---------------------------------------------
+
+The placement, tree and ECO changes of route_tile_15 (the release decision's
+registers anchored together at the west end of the middle channel, strip 1's
+north near stage from x 40 um, spine stops every 60 um, keep-out bands for
+the ECO's cells at the north-west corner and the route stage's margins for
+the ECO's electrical repair) were read against the requirements and the plan
+by one reviewer who had no part in them and was given the requirements, the
+plan, the RTL, the diff and the record of route_tile_14. The reading came
+after the tree stage and the route-stage global route of the trial and
+before its detailed route. Findings D69 to D76 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D69
+     - The north keep-out band was made for every west slice with room above
+       it, so u_slice2 got one as well, in the middle channel over the
+       release cluster and the activation skid, where the ECO's cells on the
+       decision logic would have been pushed out.
+     - medium
+     - The bands are made for u_slice0 alone, one along the top 40 um of its
+       west edge and one along the first 26 um of its north edge. The ECO
+       stops (FLW 106) if u_slice0 is missing.
+     - ECO log (FLW 105); a trial on route_tile_14's ECO database moved a
+       buffer placed in the band from x 10.0 to 8.3 um
+   * - D70
+     - The cluster's fifth column ends at x 19.95 um and the activation
+       skid's first column starts at 19.5 um, so up to eight fixed anchors
+       overlap by 0.45 um during global placement.
+     - low
+     - None. Both sets of anchors are released once global placement stands,
+       and detailed placement legalises them.
+     - placement log (check_placement)
+   * - D71
+     - At 60 um the west spine line has four stops instead of two, so every
+       release stage gate and every skid gate of the east fields gets one
+       more copy on its enable, which carries the worst setup class, and the
+       longest spine path grows from 7 to 12 buffers.
+     - medium
+     - Both spacings were run on the same placement. At the tree stage,
+       setup at SS read +5.4 ps at 60 um, +8.8 ps at 120 um and -2.2 ps with
+       the west line alone at 120 um, and the latest register 583.9, 581.6
+       and 587.5 ps. On the route stage's global route, 60 um left 0
+       overflows and -308.9 ps, 120 um 26 overflows and -1,212.5 ps, with a
+       leaf of the release cluster run 104 um along the channel. 60 um is
+       kept on every line.
+     - route_tile_15
+   * - D72
+     - u_release's registers were checked for presence only, a longer
+       cluster could reach u_slice0's halo unnoticed, and FLW 98 stood for
+       two errors.
+     - low
+     - Placement stops (FLW 107) if the cluster's top row reaches the halo,
+       and FLW 108 is the message for no u_release registers. Their count
+       follows ROWS and is not fixed.
+     - placement log
+   * - D73
+     - Comments misquoted the record: -802.1 ps is a routed figure, and the
+       31 markers are the router's shorts and spacing, not M6.AUX.3.
+     - low
+     - Comments corrected. The slow test enable's gate copy stands at x 44.2
+       um, y 244.9 um in route_tile_14's ECO database, in the north strip,
+       where the record of that run had put it in the west strip.
+     - route_tile_15
+   * - D74
+     - The comments cited trials that no record in runs/ held.
+     - low
+     - The trials and the routed run are recorded in route_tile_15.
+     - route_tile_15
+   * - D75
+     - The west keep-out band ran the whole height of both west slices,
+       pushing the hold cells of every slice weight pin 3.4 um from its pin.
+     - low
+     - Limited to the top 40 um of u_slice0's west edge, where the measured
+       case lay.
+     - ECO log; flat hold at the slices' pins
+   * - D76
+     - The new comments were run histories, the near-stage label still said
+       halfway, and two procs serve one call each.
+     - low
+     - Comments cut to the action and its reason and the label fixed. The
+       two procs stay: one returns the bands that are removed after
+       legalisation, the other holds the cluster's count checks.
+     - flow/gemv_tile/place_steps.tcl, eco_slew_hold.tcl, eco_steps.tcl
