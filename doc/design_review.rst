@@ -807,7 +807,9 @@ the ECO's electrical repair) were read against the requirements and the plan
 by one reviewer who had no part in them and was given the requirements, the
 plan, the RTL, the diff and the record of route_tile_14. The reading came
 after the tree stage and the route-stage global route of the trial and
-before its detailed route. Findings D69 to D76 follow.
+before its detailed route. Findings D69 to D76 follow. The change was not
+kept: its ECO took setup at SS from -351.0 to -967.2 ps, and the tile flow
+is again that of route_tile_14 (runs/route_tile_15.rst).
 
 .. list-table::
    :header-rows: 1

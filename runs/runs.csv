@@ -99,3 +99,7 @@ narrow_07,gemv_tile_narrow,route,-312.6,-20243.9,-31.9,43,27,,41698,"make narrow
 narrow_07,gemv_tile_narrow,eco,-110.5,-1472.2,2.5,,2,,,"tile ECO on the narrow: 685 cells, router 2 markers at u_slice0's west edge"
 signoff_11,gemv_tile_narrow,signoff,-110.55,,2.52,,2,5690.6,,"signoff run -j 5 on narrow_07: SIGNOFF FAIL, 26 passed; failed routing (2 markers), electrical (one D pin 332.1 ps); open slack (SS only), clocks (TT slew 64.7 ps; port-register skew passes), record; drc and lvs pass; flat setup -246.8 ps SS, insertion 620.2 ps SS, skew 96.4 ps; pins 0 failed; scan 12 of 12"
 signoff_12,gemv_tile,signoff,-180.37,,2.02,,31,5736.6,,"signoff run -j 12 on route_tile_14's ECO'd database streamed again with the slice of route_slice_08 and that slice's release run: SIGNOFF OPEN, 23 passed, the figures of signoff_10, levels passes; flat timing with that slice: hold -5.9 ps at FF into u_adder_tree.operand registers, setup -294.2 ps at SS, insertion 625.7 ps, skew 104.9 ps"
+route_tile_15,gemv_tile,route,-351.0,-136830.3,-11.6,0,0,5884,42234,"make THREADS=4 at commit fdb19ef with release_01 and route_slice_08 marked up to date: release decision's registers anchored at the middle channel's west end, spine stops every 60 um; route-stage global route 0 overflows and -308.9 ps at SS; latest register 604.3 ps at SS (tree stage 583.9)"
+route_tile_15,gemv_tile,eco,-967.2,-48301.3,-3.0,,3,,,"tile ECO with the route stage's margins on its electrical repair: setup repair reached -142.3 ps on estimates, 1,534 nets rerouted round the channel's west end; not finished or signed off"
+route_tile_15,gemv_tile_narrow,route,-437.0,-77866.6,-8.1,3,1,,41710,"make narrow THREADS=4 from route_tile_15's placement; global route 3 overflows in one gcell at the north-west corner, -485.3 ps at SS"
+route_tile_15,gemv_tile_narrow,eco,-1258.0,-29353.5,2.5,,1,,,"tile ECO without the margins: 1,273 nets rerouted, a rebuffer net of 110.2 fF and 871.8 ps of wire; not finished or signed off"

@@ -22,18 +22,6 @@ set eco_design_repair 1
 set eco_global_route 1
 set eco_limits {-max_iterations 1000}
 
-# electrical repair margins
-# The repair builds on global routes, which read a routed net shorter than its
-# wires, so it takes the route stage's margins. Without them a test enable
-# buffered by the ECO 204 um from its pin read 327.2 ps at SS (route_tile_14).
-rename ::repair_design ::repair_design_plain
-proc ::repair_design {args} {
-  if {"-slew_margin" ni $args} {
-    lappend args -slew_margin 20 -cap_margin 10
-  }
-  uplevel 1 [list ::repair_design_plain {*}$args]
-}
-
 # router threads
 # As in the route stage, the router runs at 12 threads whatever THREADS says,
 # so that its rounds repeat at one count.

@@ -159,8 +159,14 @@ Open, with the runs that show them (each miss is a row of
   through the west end of the middle channel or the north-west corner,
   where the global route overflows (42 and 43) and took timing-critical
   nets round the partitions; the tree stage had timed them on straight
-  estimates (-10.5 ps). The next attempt is a placement that keeps the
-  release logic and its gates on one side of that junction.
+  estimates (-10.5 ps). A placement with the release decision's registers
+  together at the channel's west end and spine stops every 60 um
+  (runs/route_tile_15.rst) cleared both junctions (0 overflows) and routed
+  at -351.0 ps before the ECO against -802.1 ps, but the ECO's setup repair
+  rerouted some 1,500 nets round the full channel and ended at -967.2 ps
+  (narrow -1,258.0 ps), so the tile flow stays that of route_tile_14. The
+  next attempt repairs setup on that placement's global routes, before the
+  detailed route, instead of in the ECO.
 - Base: 31 router markers at `u_slice0`'s west edge fail routing, drc and
   lvs; the narrow's 2 fail routing only. A clock slew at TT on the result
   FIFO's read pointer (both) and one slew at SS on each.
