@@ -260,8 +260,9 @@ ECO, which mends setup by rerouting on a routed database, cannot use that
 on this placement. Main's flow stays that of route_tile_14. The next step is
 to repair setup on the route stage's global routes, as the partitions do
 (``route_grt_repair``), now that they have no overflows to hand the router,
-so that the detailed router routes the repaired netlist once, and to bring
-the label queue's enable logic beside the cluster.
+so that the detailed router routes the repaired netlist once (a first run
+below routed at -158.6 ps), to bring the label queue's enable logic beside
+the cluster, and to limit the ECO to hold and slews.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +287,27 @@ the label queue's enable logic beside the cluster.
      - not among the 20 worst
      - not among the worst classes
      - -351.0
+
+Setup repair on global routes
+-----------------------------
+
+The same tree was taken through the route stage once more, in a scratch
+folder, with the tile's repair on global routes switched on
+(``route_grt_repair 1``, otherwise the flow of commit fdb19ef), so that
+setup and hold are repaired before the detailed route and the router
+routes the repaired netlist once::
+
+    [INFO RSZ-0051] Resized 420 instances: 125 up, 0 up match, 0 down, 295 VT
+    [INFO RSZ-0032] Inserted 28 hold buffers.
+    6_route gemv_tile took 2800 s
+    routed: setup SS -158.6 / -30254.9 ps, FF 173.2 ps, hold SS 12.5 FF -20.2 ps, register latency SS 309.8 to 603.7 ps, overflow 0, drc 1, cells 43343
+
+Setup at SS on the routed tile, before any ECO, is 21.8 ps better than
+route_tile_14 after its ECO (-180.4 ps in signoff_10), and every one of the
+20 worst paths still starts at ``u_label.count`` (weight skid gate enables).
+Hold at FF is 20.2 ps short. An ECO with hold and electrical repair only
+(``eco_setup_repair 0``) was started on it at the end of the session and is
+not recorded here.
 
 Not run: finish, sign-off, flat timing, scan and IR checks on route_tile_15
 (the ECO result did not warrant them), the route-stage global route with
