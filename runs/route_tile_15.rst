@@ -306,8 +306,15 @@ Setup at SS on the routed tile, before any ECO, is 21.8 ps better than
 route_tile_14 after its ECO (-180.4 ps in signoff_10), and every one of the
 20 worst paths still starts at ``u_label.count`` (weight skid gate enables).
 Hold at FF is 20.2 ps short. An ECO with hold and electrical repair only
-(``eco_setup_repair 0``) was started on it at the end of the session and is
-not recorded here.
+(``eco_setup_repair 0``) mended hold but left the router with markers::
+
+    eco: hold FF -27.7 -> 5.8 ps, SS 12.5 -> 12.1 ps, setup SS -158.6 -> -158.6 ps (TNS -29484.4), FF 173.2 -> 173.1 ps, cells added 131, drc 218
+
+It changed 247 nets (116 rerouted), and its router stopped after 64 rounds
+with 218 markers, 149 of them shorts: 101 at the north-west corner (x 0 to
+20 um, y 220 to 257.5 um) and about 56 in the middle channel. So the corner
+is not clear once hold cells are added there, the keep-out bands
+notwithstanding.
 
 Not run: finish, sign-off, flat timing, scan and IR checks on route_tile_15
 (the ECO result did not warrant them), the route-stage global route with

@@ -103,3 +103,5 @@ route_tile_15,gemv_tile,route,-351.0,-136830.3,-11.6,0,0,5884,42234,"make THREAD
 route_tile_15,gemv_tile,eco,-967.2,-48301.3,-3.0,,3,,,"tile ECO with the route stage's margins on its electrical repair: setup repair reached -142.3 ps on estimates, 1,534 nets rerouted round the channel's west end; not finished or signed off"
 route_tile_15,gemv_tile_narrow,route,-437.0,-77866.6,-8.1,3,1,,41710,"make narrow THREADS=4 from route_tile_15's placement; global route 3 overflows in one gcell at the north-west corner, -485.3 ps at SS"
 route_tile_15,gemv_tile_narrow,eco,-1258.0,-29353.5,2.5,,1,,,"tile ECO without the margins: 1,273 nets rerouted, a rebuffer net of 110.2 fF and 871.8 ps of wire; not finished or signed off"
+route_tile_15,gemv_tile,route,-158.6,-30254.9,-20.2,0,1,,43343,"the same tree routed again with setup and hold repaired on global routes (route_grt_repair 1) before the detailed route"
+route_tile_15,gemv_tile,eco,-158.6,-29484.4,5.8,,218,,,"hold and electrical repair only (eco_setup_repair 0): 247 nets changed, router stopped after 64 rounds with 218 markers, 101 at the north-west corner; not finished or signed off"

@@ -166,8 +166,9 @@ Open, with the runs that show them (each miss is a row of
   rerouted some 1,500 nets round the full channel and ended at -967.2 ps
   (narrow -1,258.0 ps), so the tile flow stays that of route_tile_14. With
   setup repaired on that placement's global routes before the detailed
-  route instead, the base routed at -158.6 ps with hold -20.2 ps at FF, not
-  yet through an ECO or sign-off; that is the next attempt.
+  route instead, the base routed at -158.6 ps with hold -20.2 ps at FF, and
+  a hold-only ECO mended hold but left 218 router markers, most at the
+  north-west corner; that route is the basis of the next attempt.
 - Base: 31 router markers at `u_slice0`'s west edge fail routing, drc and
   lvs; the narrow's 2 fail routing only. A clock slew at TT on the result
   FIFO's read pointer (both) and one slew at SS on each.
