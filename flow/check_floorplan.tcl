@@ -69,11 +69,19 @@ verdict [expr {[llength $plain] == 0}] "scan flops" \
   "$flops scan flops, [llength $plain] others [lrange $plain 0 2], $gates clock gates"
 
 # outline
+# The narrow revision's east edge stands at narrow_width, and the aspect
+# target is the base's.
+set narrow [expr {[info exists ::env(CHECK_NARROW)] && $::env(CHECK_NARROW)}]
+if {$narrow} {
+  set die_width $narrow_width
+}
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 verdict [expr {abs($width - $die_width) < 0.01 && abs($height - $die_height) < 0.01}] outline \
   [format "%.3f x %.3f um" $width $height]
-if {[info exists aspect_ratio]} {
+if {$narrow} {
+  puts [format "%-4s %-34s %s" n/a aspect [format "%.3f, the %s target is the base revision's" [expr {$width / $height}] $aspect_ratio]]
+} elseif {[info exists aspect_ratio]} {
   verdict [expr {abs($width / $height - $aspect_ratio) <= 0.01 * $aspect_ratio}] aspect \
     [format "%.3f against %s" [expr {$width / $height}] $aspect_ratio]
 }

@@ -88,10 +88,14 @@ $(NARROW_TILE)/final.odb $(NARROW_TILE)/final.def $(NARROW_TILE)/final.v $(NARRO
   $(NARROW_TILE)/final.spef $(NARROW_TILE)/final.gds &: $(NARROW_TILE)/final.digest
 	$(call narrow_stage,KLAYOUT=$(KLAYOUT) $(OPENROAD) -exit -no_init flow/finish.tcl,7_final,$(NARROW_TILE)/final.odb)
 
+# floorplan and scan targets of the narrow revision's placement
+check-narrow: $(NARROW_TILE)/4_place.odb
+	cd $(CURDIR) && $(narrow_env) CHECK_NARROW=1 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
 # pins against the base
 narrow_pins = $(PYTHON) tools/compare_pins.py $(BASE_TILE)/final.def $(NARROW_TILE)/final.def
 
-.PHONY: narrow floorplan-narrow pdn-narrow place-narrow cts-narrow grt-narrow route-narrow eco-narrow final-narrow pins-narrow
+.PHONY: narrow check-narrow floorplan-narrow pdn-narrow place-narrow cts-narrow grt-narrow route-narrow eco-narrow final-narrow pins-narrow
 narrow: $(NARROW_TILE)/final.gds
 floorplan-narrow: $(NARROW_TILE)/2_floorplan.odb
 pdn-narrow: $(NARROW_TILE)/3_pdn.odb

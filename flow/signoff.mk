@@ -4,7 +4,7 @@ SIGNOFF_STEPS := $(SIGNOFF_DIR)/steps
 
 signoff_levels := $(PARTITIONS) $(TOP)
 signoff_checks := flat-timing ir-sum slvt-share $(addprefix scan-,$(signoff_levels)) reset-x floorplan
-narrow_steps := narrow-build gemv_tile_narrow narrow-pins
+narrow_steps := narrow-build gemv_tile_narrow narrow-pins narrow-flat-timing narrow-scan narrow-floorplan
 signoff_steps := $(signoff_levels) $(signoff_checks) $(narrow_steps)
 
 # Every step runs even after another has failed. It leaves its verdict
@@ -88,6 +88,21 @@ signoff-gemv_tile_narrow: signoff-narrow-build signoff-$(TOP)
 
 signoff-narrow-pins: signoff-narrow-build
 	$(call record_step,narrow-pins,$(narrow_pins))
+
+# The narrow revision's tile is timed flat with the same partition layouts, and
+# its chains are shifted through the same partition netlists.
+signoff-narrow-flat-timing: signoff-gemv_tile_narrow $(addprefix signoff-,$(PARTITIONS))
+	$(call record_step,narrow-flat-timing,bash tests/flat_timing.sh --tile $(SIGNOFF_DIR)/gemv_tile_narrow --work $(BUILD)/flat_narrow)
+
+signoff-narrow-scan: signoff-narrow-build
+	$(call record_step,narrow-scan,$(PYTHON) tests/scan/run.py $(TOP) --netlist $(NARROW_TILE)/final.v \
+	  --chains $(NARROW_TILE)/scan_chains.txt --work $(BUILD)/scan/gemv_tile_narrow \
+	  $(foreach partition,$(PARTITIONS),--partition $(BUILD)/$(partition)/final.v))
+
+narrow_floorplan_check = $(MAKE) --no-print-directory THREADS=$(THREADS) check-narrow
+
+signoff-narrow-floorplan: signoff-narrow-build
+	$(call record_step,narrow-floorplan,$(narrow_floorplan_check))
 
 # summary
 signoff: $(addprefix signoff-,$(signoff_steps))

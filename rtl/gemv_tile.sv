@@ -328,7 +328,9 @@ module gemv_tile #(
   logic        p_valid [SLICES];
   logic [31:0] p_data [SLICES];
 
-  gemv_slice u_slice0 (
+  gemv_slice #(
+    .ROWS (ROWS)
+  ) u_slice0 (
     .clk         (clk),
     .rst_n       (partition_rst_n[0]),
     .scan_en     (scan_en),
@@ -349,7 +351,9 @@ module gemv_tile #(
     .p_data      (p_data[0])
   );
 
-  gemv_slice u_slice1 (
+  gemv_slice #(
+    .ROWS (ROWS)
+  ) u_slice1 (
     .clk         (clk),
     .rst_n       (partition_rst_n[1]),
     .scan_en     (scan_en),
@@ -370,7 +374,9 @@ module gemv_tile #(
     .p_data      (p_data[1])
   );
 
-  gemv_slice u_slice2 (
+  gemv_slice #(
+    .ROWS (ROWS)
+  ) u_slice2 (
     .clk         (clk),
     .rst_n       (partition_rst_n[2]),
     .scan_en     (scan_en),
@@ -391,7 +397,9 @@ module gemv_tile #(
     .p_data      (p_data[2])
   );
 
-  gemv_slice u_slice3 (
+  gemv_slice #(
+    .ROWS (ROWS)
+  ) u_slice3 (
     .clk         (clk),
     .rst_n       (partition_rst_n[3]),
     .scan_en     (scan_en),

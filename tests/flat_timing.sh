@@ -2,18 +2,20 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 [--placed] [--ideal] [--netlist LEVEL=FILE]... [--work DIR] [--corner CORNER]... [--views DIR]"
+usage="usage: $0 [--placed] [--ideal] [--netlist LEVEL=FILE]... [--tile RUN] [--work DIR] [--corner CORNER]... [--views DIR]"
 work=build/flat
 placed=0
 clocks=propagated
 netlists=()
 corners=()
 views=""
+tile=""
 while [ $# -gt 0 ]; do
   case $1 in
     --placed) placed=1 ;;
     --ideal) clocks=ideal ;;
     --netlist) netlists+=("${2/=/ }"); shift ;;
+    --tile) tile=$2; shift ;;
     --work) work=$2; shift ;;
     --corner) corners+=("$2"); shift ;;
     --views) views=$2; shift ;;
@@ -65,7 +67,7 @@ sessions=()
 for corner in "${corners[@]}"; do
   while read -r mode sdc; do
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_CLOCKS=$clocks FLAT_WORK=$work \
-      FLAT_VIEWS=$([ "$mode" = "$main" ] && echo "$views") \
+      FLAT_VIEWS=$([ "$mode" = "$main" ] && echo "$views") FLAT_TILE_RUN=$tile \
       FLAT_NETLISTS="${netlists[*]}" sta -no_splash -exit tests/flat_timing.tcl > "$work/$mode.$corner.log" 2>&1 &
     sessions+=("$mode.$corner")
   done <<< "$modes"

@@ -34,12 +34,18 @@ proc picoseconds {seconds} {
 set trial [expr {[info exists ::env(FLAT_NETLISTS)] ? $::env(FLAT_NETLISTS) : ""}]
 set netlists {}
 set parasitics {}
+# A tile run named by FLAT_TILE_RUN (the narrow revision's) has no fallback.
+set tile_run [expr {[info exists ::env(FLAT_TILE_RUN)] ? $::env(FLAT_TILE_RUN) : ""}]
 foreach level {gemv_tile gemv_slice gemv_front} {
   set run build/signoff/$level
+  set named [expr {$level eq "gemv_tile" && $tile_run ne ""}]
+  if {$named} {
+    set run $tile_run
+  }
   if {[dict exists $trial $level]} {
     dict set netlists $level [dict get $trial $level]
     dict set parasitics $level ""
-  } elseif {[file exists $run/layout/final.v]} {
+  } elseif {$named || [file exists $run/layout/final.v]} {
     dict set netlists $level $run/layout/final.v
     dict set parasitics $level $run/parasitics/$corner.spef
   } else {

@@ -89,10 +89,6 @@ set place_repair_options {-max_wire_length 120 -slew_margin 20 -cap_margin 10}
 # balanced tree still left 4,322 hold endpoints, most of them scan enables.
 set repair_limits {-max_iterations 2000}
 
-# The tile's tree misses its enables and scan hold by 100 ps and more, which
-# the tree needs mending for, not an ECO.
-set eco_repair 0
-
 # route
 # The tile takes its own repairs on global routes (route_steps.tcl), without
 # hold repair, and is routed with its tree's known misses, so that it reaches
