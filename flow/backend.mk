@@ -136,5 +136,8 @@ endef
 # revisions
 view_files :=
 $(foreach level,$(PARTITIONS) $(TOP),$(eval $(call handoff_rules,base,$(BUILD)/$(level),$(level))))
+base_view_files := $(view_files)
 
+.PHONY: views-base
+views-base: $(base_view_files)
 views: $(view_files)

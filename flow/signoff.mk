@@ -34,8 +34,10 @@ record_run = @mkdir -p $(SIGNOFF_STEPS); \
 signoff-start:
 	@rm -rf $(SIGNOFF_STEPS)
 
-# every level to GDS, with the routed partition views
-signoff-build: gds views | signoff-start
+# every level to GDS, with the base revision's views
+# The narrow revision's stages hash the base's layout without depending on it,
+# so they are left to the narrow build's own make, once the base stands.
+signoff-build: gds views-base | signoff-start
 
 # sign-off runs
 # A partition's run starts once its own layout and views stand, beside the
