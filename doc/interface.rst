@@ -9,9 +9,10 @@ FP32 result per row. All streams use valid/ready handshakes on the core clock
 another clock.
 
 The sizing parameter ``ROWS`` is 12, chosen from the trial synthesis (see the
-README). It sets the weight and scale widths and the row rate. The figures in
-this document are for ``ROWS`` = 12, and each width is also given as a formula
-of ``ROWS``.
+README). It sets the weight and scale widths and the row rate, and takes the
+even values from 12 to 20, since the scale sideband carries ``ROWS``/2 bits per
+slice. The figures in this document are for ``ROWS`` = 12, and each width is
+also given as a formula of ``ROWS``.
 
 Ports
 -----
@@ -144,8 +145,8 @@ The tile accepts a beat when it has room for it in its activation memory and in
 its forward path. It holds at most two vectors that have not yet been turned into
 tables, and ``act_ready`` falls while both are held.
 
-When ``act_first`` arrives before beat 255 of the vector being loaded, the
-partial vector is dropped, ``ACT_DROP_COUNT`` is incremented, and the new beat
+When ``act_first`` arrives on any beat after beat 0 of the vector being
+loaded, in place of beat 255 too, the partial vector is dropped, ``ACT_DROP_COUNT`` is incremented, and the new beat
 starts a new vector. Both the partial vector's beats and the new beat are
 forwarded, so the east neighbor sees the same early ``act_first`` and drops the
 same partial vector.
@@ -154,8 +155,10 @@ Activation forward
 ------------------
 
 Every activation beat that the tile keeps is passed out on the ``fwd_`` ports in
-order and unchanged, with its ``fwd_first`` and ``fwd_tag``. A stall on
-``fwd_ready`` stops activation acceptance once the forward skid buffer is full.
+order and unchanged, with its ``fwd_first`` and ``fwd_tag``. Once
+``fwd_ready`` is low, the tile takes beats until six accepted beats wait for
+the ``fwd_`` port, two each in the activation skid buffer, the front end's
+buffer and the forward skid buffer.
 Beats that the tile drops after a reset (see Resets) are not forwarded.
 
 Weight stream
@@ -163,7 +166,7 @@ Weight stream
 
 A weight vector is one or more row blocks. A row block holds ``ROWS`` rows of the
 whole K and takes 256 beats, one group of four weights per row and slice in each
-beat. ``w_first`` is set on beat 0 of the vector's first row block. ``w_last`` is
+beat. Beat *t* of a row block carries group *t*. ``w_first`` is set on beat 0 of the vector's first row block. ``w_last`` is
 set on every beat of the vector's last row block. ``w_tag`` is read on the
 ``w_first`` beat.
 
@@ -207,7 +210,10 @@ tag is compared with the oldest built tag as an 8-bit serial number.
        internal row block whose results are discarded, ``PAIR_DROP_COUNT`` is
        incremented, and the weight vector is compared again with the next tag.
 
-A tag is older when (``w_tag`` - built tag) mod 256 is 128 or more.
+A tag is older when (``w_tag`` - built tag) mod 256 is 128 or more. Tags tell
+older from newer only within 127 vectors, so the two streams must never be 128
+or more vectors apart, which means that fewer than 128 vectors may be lost in
+a row.
 
 Result stream
 -------------
@@ -259,7 +265,7 @@ follows.
    * - Infinity or NaN among a slice's activations
      - Every result of that vector is NaN (0x7FC00000).
    * - Slice absmax below 2^-119
-     - The slice contributes zero.
+     - The slice contributes zero, or NaN with an infinite or NaN block scale.
    * - Subnormal block scale
      - Counts as zero of its sign.
    * - Infinity or NaN block scale
@@ -271,14 +277,20 @@ Register port
 -------------
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
-``reg_wdata`` stable. The tile makes the access and raises ``reg_ack``, and for
+``reg_wdata`` stable, and keeps them stable until ``reg_ack`` rises. The tile makes the access and raises ``reg_ack``, and for
 a read ``reg_rdata`` is valid while ``reg_ack`` is high. The requester then lowers
 ``reg_req``, and the tile lowers ``reg_ack``. A new request may start once
 ``reg_ack`` is low. The request and the acknowledge cross between ``reg_clk``
 and ``clk`` through two-flop synchronizers. ``reg_ack`` rises at the earliest on
 the third rising edge of ``reg_clk`` after the edge that samples ``reg_req``
 high, and the ``clk`` side makes the access on the third rising edge of ``clk``
-after the ``reg_clk`` edge that samples the request.
+after the ``reg_clk`` edge that samples the request. ``reg_ack`` then rises on
+the third ``reg_clk`` edge after the ``clk`` edge of the access. It falls on
+the third ``reg_clk`` edge after the ``clk`` edge that clears the ``clk`` side's
+acknowledge, which is the third ``clk`` edge after the ``reg_clk`` edge that
+samples ``reg_req`` low. ``clk`` must run faster than ``reg_clk``.
+``reg_clk`` may stop while the port is idle, with ``reg_req`` and ``reg_ack``
+low, and the ``clk`` domain runs without it.
 
 
 .. list-table::
@@ -292,7 +304,7 @@ after the ``reg_clk`` edge that samples the request.
      - Content
    * - 0x0
      - ``ID``
-     - read
+     - read, writes ignored
      - 0x4147000C
      - 0x4147, version 0x00, ``ROWS``
    * - 0x1
@@ -322,10 +334,10 @@ after the ``reg_clk`` edge that samples the request.
      - Weight vectors dropped and table sets released by tag
    * - 0x6
      - ``STATUS``
-     - read
+     - read, writes ignored
      - 0
      - [0] results waiting in the FIFO, [2:1] tables built whose weights have
-       not started
+       not started, [31:3] read 0
    * - others
      - none
      - none
@@ -334,9 +346,16 @@ after the ``reg_clk`` edge that samples the request.
 
 Counters are 32 bits wide and wrap. A write to a counter clears it whatever the
 data. When a clear and an increment fall in the same cycle, the clear wins and
-the increment is lost. ``RESULT_COUNT`` counts a result on the second ``clk``
-edge after its transfer, so a read made on edge *c* returns the transfers up to
-edge *c* - 2. The other counters follow their events within 16 cycles.
+the increment is lost. The tile registers each result transfer and counts it
+on the next ``clk`` edge, so a read of ``RESULT_COUNT`` made on edge *c*
+returns the transfers up to edge *c* - 2, and a clear made on edge *c* clears
+those up to edge *c* - 1, because the increment of the transfer on edge *c* - 1
+falls on edge *c* and the clear wins. ``VECTOR_COUNT`` and ``ACT_DROP_COUNT``
+count a vector no earlier than the transfer of its beat 255 or of the early
+``act_first``, and within 16 cycles after that beat leaves on ``fwd_``.
+``PAIR_DROP_COUNT`` counts a dropped weight vector or a released table set no
+earlier than the weight vector's ``w_first`` transfer, and within 16 cycles
+after its fourth beat is accepted.
 
 Resets
 ------
@@ -379,14 +398,17 @@ Each reset acts three cycles after it is sampled, because it passes a two-flop
 synchronizer and a distribution register. If edge E is the first rising edge of
 ``clk`` that samples ``rst_n`` low, the tile is in reset from edge E + 3, and
 ``w_ready``, ``act_ready``, ``res_valid`` and ``fwd_valid`` are low after that
-edge. Transfers on edges E to E + 3 still take place and are lost. If edge R is
+edge. Transfers on edges E to E + 3 still take place and are lost. A register
+access whose ``clk`` edge falls on E + 3 or later is not made in reset. It
+waits and is made from edge R + 3. If edge R is
 the first that samples ``rst_n`` high, the tile leaves reset after edge R + 2,
 and ``w_ready`` and ``act_ready`` are high after edge R + 3. A pulse sampled low
 on *n* edges resets the tile on *n* edges. ``reg_rst_n`` acts in the same way on
 ``reg_clk``, with ``reg_ack`` low from edge E + 3. The register port also ignores
-``reg_req`` while ``reg_rst_n`` passes its synchronizer and for three
-``reg_clk`` cycles after the reset, so that an access begun just before the
-reset is cleared before a new one is taken.
+``reg_req`` while ``reg_rst_n`` passes its synchronizer and after the reset,
+so that an access begun just before the reset is cleared before a new one is
+taken. It samples ``reg_req`` again first on ``reg_clk`` edge R + 6, so a
+request held through the reset is acknowledged on edge R + 9.
 
 Scan
 ----
