@@ -1,8 +1,13 @@
 `timescale 1ns/1ps
 
-module gemv_tile_tb;
+// ROWS reaches the design only under DUT_ROWS_OVERRIDE (tb/run.sh), because sign-off's bench may not override
+// the design's parameters and a netlist has none
+module gemv_tile_tb #(
+  parameter int ROWS = 12
+);
 
-  localparam int ROWS = 12;
+  localparam int DESIGN_ROWS = 12;
+  localparam int CASE_ROWS = 12;
   localparam int GROUPS = 256;
   localparam int ACT_CAPACITY = 8192;
   localparam int WEIGHT_CAPACITY = 16384;
@@ -127,7 +132,11 @@ module gemv_tile_tb;
   logic [31:0] reg_wdata = '0;
   wire [31:0] reg_rdata;
 
-  gemv_tile dut (
+  gemv_tile
+`ifdef DUT_ROWS_OVERRIDE
+    #(.ROWS (ROWS))
+`endif
+    dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .reg_clk   (reg_clk),
@@ -186,14 +195,17 @@ module gemv_tile_tb;
   int errors = 0;
   string first_error = "";
 
+  // a run stops at this many errors; +test=rows raises it so that it still reads the registers at the end
+  int error_limit = 50;
+
   function automatic void fail(string message);
     errors++;
     if (errors == 1)
       first_error = message;
     if (errors <= 20)
       $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
-    if (errors == 50) begin
-      $display("BENCH FAIL: %s stopped after 50 errors, first: %s", test_name, first_error);
+    if (errors == error_limit) begin
+      $display("BENCH FAIL: %s stopped after %0d errors, first: %s", test_name, error_limit, first_error);
       $finish;
     end
   endfunction
@@ -371,6 +383,86 @@ module gemv_tile_tb;
     return expected_owner.size() == 0 || expected_owner[0] > entry;
   endfunction
 
+  // +test=rows: a stimulus built here, for any ROWS
+  // Every activation is 1.0 and every block scale 1.0, and every weight of row r of case vector v is
+  // rows_weight(v, r); vector 0 has every weight +1. Each vector is one row block, so w_first marks beat 0 and
+  // w_last every beat (Weight stream).
+  // Arithmetic (plan, Arithmetic): each slice's absmax is 1.0, so qf = 127 and every quantized activation is 127.
+  // A group then gives 4 x 127 x w, a block of 32 groups 16,256 w, the scale 1.0 keeps it, and the eight blocks
+  // add up exactly to 130,048 w = 1,024 x 127 w. With dq = FP32(1/127) = 0x3C010204 the product 130,048 w x dq
+  // rounds to 1,024 w for every w from -8 to 7, and the four slice partials add exactly to 4,096 w (0x45800000 for
+  // w = +1), whatever ROWS is. model/gemv_model.py gives the same words at ROWS 12, 16 and 20.
+  localparam logic [15:0] BF16_ONE = 16'h3F80;
+  localparam int ROWS_VECTORS = 12;
+  bit synthetic_weights = 1'b0;
+
+  function automatic int rows_weight(int vector, int row);
+    if (vector == 0)
+      return 1;
+    return (row + 5 * vector) % 16 - 8;
+  endfunction
+
+  // the FP32 word of an integer that it holds exactly
+  function automatic logic [31:0] fp32_of_int(int value);
+    int magnitude;
+    int top;
+    magnitude = value < 0 ? -value : value;
+    if (magnitude == 0)
+      return 32'h0;
+    top = 0;
+    while ((magnitude >> (top + 1)) != 0)
+      top++;
+    return {value < 0 ? 1'b1 : 1'b0, 8'(127 + top), 23'((longint'(magnitude) << (23 - top)) & 64'h7F_FFFF)};
+  endfunction
+
+  function automatic void rows_weight_beat(int vector, int beat, output logic first, output logic last,
+                                           output logic [2*ROWS-1:0] scale, output logic [64*ROWS-1:0] data);
+    logic [16*ROWS-1:0] field;
+    logic [16*ROWS-1:0] scale_string;
+    logic [3:0] code;
+    for (int r = 0; r < ROWS; r++) begin
+      // bit 16r + 4p + i is bit p of weight i of row r, and all four weights of the group are equal
+      code = 4'(rows_weight(vector, r));
+      for (int p = 0; p < 4; p++)
+        field[16*r + 4*p +: 4] = {4{code[p]}};
+      scale_string[16*r +: 16] = BF16_ONE;
+    end
+    first = beat == 0;
+    last = 1'b1;
+    for (int slice = 0; slice < 4; slice++) begin
+      data[16*ROWS*slice +: 16*ROWS] = field;
+      scale[ROWS/2*slice +: ROWS/2] = scale_string[ROWS/2*(beat % 32) +: ROWS/2];
+    end
+  endfunction
+
+  // the case arrays of load_case, filled for +test=rows
+  task automatic build_rows_case(int vectors);
+    logic [63:0] word;
+    vector_total = vectors;
+    act_total = vectors * GROUPS;
+    weight_total = vectors * GROUPS;
+    result_total = vectors * ROWS;
+    for (int v = 0; v < vectors; v++) begin
+      vector_tag[v] = 8'(5 + v);
+      vector_act_start[v] = v * GROUPS;
+      vector_weight_start[v] = v * GROUPS;
+      vector_weight_beats[v] = GROUPS;
+      vector_result_start[v] = v * ROWS;
+      vector_result_count[v] = ROWS;
+      for (int j = 0; j < GROUPS; j++)
+        act_memory[v * GROUPS + j] = {3'b000, j == 0, vector_tag[v], {16{BF16_ONE}}};
+      for (int r = 0; r < ROWS; r++) begin
+        word[63:56] = vector_tag[v];
+        word[55:32] = 24'(r);
+        word[31:0] = fp32_of_int(4096 * rows_weight(v, r));
+        result_memory[v * ROWS + r] = word;
+      end
+    end
+    synthetic_weights = 1'b1;
+    $display("case rows: %0d vectors of one row block at ROWS %0d, %0d activation beats, %0d weight beats, %0d results",
+             vectors, ROWS, act_total, weight_total, result_total);
+  endtask
+
   // sources and sinks
 
   bit sources_on = 1'b0;
@@ -418,6 +510,10 @@ module gemv_tile_tb;
   always @(posedge clk) begin
     logic [267:0] act_word;
     logic [1067:0] weight_word;
+    logic weight_first;
+    logic weight_last;
+    logic [2*ROWS-1:0] weight_scale;
+    logic [64*ROWS-1:0] weight_data;
     bit act_show;
     bit weight_show;
 
@@ -503,16 +599,22 @@ module gemv_tile_tb;
       weight_bubbled = 1'b1;
     end
     weight_word = '0;
-    if (weight_entry < plan_total) begin
+    if (weight_entry < plan_total && !synthetic_weights) begin
       weight_word = weight_memory[vector_weight_start[plan_vector[weight_entry]] + weight_beat];
       weight_word[1055:0] = ordered_weight(weight_word[1055:0], plan_order[weight_entry]);
     end
+    weight_first = weight_word[1058];
+    weight_last = weight_word[1059];
+    weight_scale = weight_word[1055:1024];
+    weight_data = weight_word[1023:0];
+    if (weight_entry < plan_total && synthetic_weights)
+      rows_weight_beat(plan_vector[weight_entry], weight_beat, weight_first, weight_last, weight_scale, weight_data);
     w_valid <= weight_show;
-    w_first <= weight_show ? weight_word[1058] : !weight_word[1058];
-    w_last <= weight_show ? weight_word[1059] : !weight_word[1059];
+    w_first <= weight_show ? weight_first : !weight_first;
+    w_last <= weight_show ? weight_last : !weight_last;
     w_tag <= weight_entry < plan_total ? plan_tag[weight_entry] : 8'h00;
-    w_scale <= weight_show ? weight_word[1055:1024] : ~weight_word[1055:1024];
-    w_data <= weight_show ? weight_word[1023:0] : ~weight_word[1023:0];
+    w_scale <= weight_show ? weight_scale : ~weight_scale;
+    w_data <= weight_show ? weight_data : ~weight_data;
 
     // result and forward sinks
     if (result_stall > 0)
@@ -536,6 +638,7 @@ module gemv_tile_tb;
   int act_loaded_beats = 0;
   int act_transfers = 0;
   int weight_transfers = 0;
+  int result_mismatches = 0;
   int last_output_cycle = 0;
   logic [31:0] scratch_value = '0;
   logic [31:0] scratch_other = '0;
@@ -620,8 +723,10 @@ module gemv_tile_tb;
           owner = expected_owner.pop_front();
           if (first_result_cycle[owner] < 0)
             first_result_cycle[owner] = cycle;
-          if (res_data !== result_word)
+          if (res_data !== result_word) begin
+            result_mismatches++;
             fail($sformatf("result %h, expected %h (tag %h row %0d)", res_data, result_word, result_word[63:56], result_word[55:32]));
+          end
         end
       end
 
@@ -1835,6 +1940,100 @@ module gemv_tile_tb;
     final_registers();
   endtask
 
+  // a failure of +test=rows that is printed even past the first errors of fail(), which the result words may fill
+  function automatic void rows_fail(string message);
+    $display("rows: FAIL %s", message);
+    fail(message);
+  endfunction
+
+  // Twelve one-block vectors at full rate, built in the bench (build_rows_case), checked at the bench's ROWS: every
+  // result word (value, row and tag), the result count of ROWS a vector, no input stream held up for good, both
+  // readies high once everything is sent, and ID, RESULT_COUNT, VECTOR_COUNT and STATUS read at the end.
+  task automatic test_rows();
+    localparam int VECTORS = ROWS_VECTORS;
+    // at full rate a stream waits at most about two vectors' time: the first weights for their tables, the
+    // activations while two vectors wait for their tables
+    localparam int STALL_LIMIT = 4 * GROUPS;
+    int limit;
+    int start;
+    int w_stall;
+    int act_stall;
+    int w_stall_most;
+    int act_stall_most;
+    int interval_most;
+    bit done;
+    logic [31:0] id_value;
+    logic [31:0] result_count;
+    logic [31:0] vector_count;
+    logic [31:0] status;
+
+    // a wrong design may get every result wrong, and the registers are still to be read at the end
+    error_limit = 100000;
+    for (int v = 0; v < VECTORS; v++)
+      add_entry(v, vector_tag[v]);
+    start_up();
+    sources_on = 1'b1;
+
+    limit = (VECTORS + 8) * 2 * GROUPS;
+    start = cycle;
+    w_stall = 0;
+    act_stall = 0;
+    w_stall_most = 0;
+    act_stall_most = 0;
+    while (!stream_done() && cycle - start < limit && w_stall <= STALL_LIMIT && act_stall <= STALL_LIMIT) begin
+      @(posedge clk);
+      w_stall = w_valid && !w_ready ? w_stall + 1 : 0;
+      act_stall = act_valid && !act_ready ? act_stall + 1 : 0;
+      if (w_stall > w_stall_most)
+        w_stall_most = w_stall;
+      if (act_stall > act_stall_most)
+        act_stall_most = act_stall;
+    end
+    done = stream_done();
+    if (!done) begin
+      if (w_stall > STALL_LIMIT || act_stall > STALL_LIMIT)
+        rows_fail($sformatf("inputs held up for good: w_ready low for %0d cycles with w_valid high, act_ready low for %0d with act_valid high",
+                            w_stall, act_stall));
+      else
+        rows_fail($sformatf("streams not done after %0d cycles", limit));
+      // the sources stop, so that only the registers are left to read
+      sources_on = 1'b0;
+    end
+    wait_cycles(2 * COUNTER_LAG + 64);
+    if (done && !(w_ready && act_ready))
+      rows_fail($sformatf("w_ready %b act_ready %b with every input sent and every result returned", w_ready, act_ready));
+    $display("rows: ROWS %0d: %0d of %0d results returned, %0d wrong, %0d not returned",
+             ROWS, counter_events[0], VECTORS * ROWS, result_mismatches, expected_results.size());
+
+    // one row block every GROUPS cycles at full rate (interface, Throughput)
+    interval_most = 0;
+    for (int k = 1; k < plan_total; k++)
+      if (first_result_cycle[k] >= 0 && first_result_cycle[k - 1] >= 0
+          && first_result_cycle[k] - first_result_cycle[k - 1] > interval_most)
+        interval_most = first_result_cycle[k] - first_result_cycle[k - 1];
+    if (done && interval_most > GROUPS)
+      rows_fail($sformatf("first results of consecutive vectors up to %0d cycles apart, %0d at the most", interval_most, GROUPS));
+    if (done)
+      $display("rows: first results of consecutive vectors at most %0d cycles apart", interval_most);
+    $display("rows: %0d of %0d weight beats and %0d of %0d activation beats taken; w_ready %b act_ready %b at the end; longest wait w %0d act %0d cycles",
+             weight_transfers, VECTORS * GROUPS, act_transfers, VECTORS * GROUPS, w_ready, act_ready, w_stall_most, act_stall_most);
+
+    register_read(ID, id_value);
+    register_read(RESULT_COUNT, result_count);
+    register_read(VECTOR_COUNT, vector_count);
+    register_read(STATUS, status, 1'b0);
+    $display("rows: ID %h RESULT_COUNT %0d VECTOR_COUNT %0d STATUS %h; expected %h, %0d, %0d, 0",
+             id_value, result_count, vector_count, status, ID_VALUE, VECTORS * ROWS, VECTORS);
+    if (result_mismatches != 0)
+      rows_fail($sformatf("%0d result words wrong (value, row or tag)", result_mismatches));
+    if (result_count !== 32'(VECTORS * ROWS))
+      rows_fail($sformatf("RESULT_COUNT %0d at the end, expected %0d", result_count, VECTORS * ROWS));
+    if (vector_count !== 32'(VECTORS))
+      rows_fail($sformatf("VECTOR_COUNT %0d at the end, expected %0d", vector_count, VECTORS));
+    if (status !== 32'h0)
+      rows_fail($sformatf("STATUS %h at the end, expected 0 (no result waiting, no table set built without its weights)", status));
+  endtask
+
   // rst_n low for exactly this many rising clk edges
   task automatic pulse_reset(int edges);
     @(posedge clk);
@@ -1928,14 +2127,33 @@ module gemv_tile_tb;
         case_name = test_name;
       "reset_core", "reset_reg", "reset_sweep", "reset_pulse":
         case_name = "reset";
+      "rows":
+        case_name = "";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
+`ifndef DUT_ROWS_OVERRIDE
+    if (ROWS != DESIGN_ROWS) begin
+      fail($sformatf("ROWS %0d reaches the design only with +define+DUT_ROWS_OVERRIDE (tb/run.sh)", ROWS));
+      finish_run();
+      @(posedge clk);
+    end
+`endif
+    if (test_name != "rows" && ROWS != CASE_ROWS) begin
+      fail($sformatf("the cases of %s hold results of %0d rows, not ROWS %0d; only +test=rows runs at other row counts",
+                     case_directory, CASE_ROWS, ROWS));
+      finish_run();
+      // $finish ends the run at the end of this time step; nothing after it may run
+      @(posedge clk);
+    end
     void'($value$plusargs("case=%s", case_name));
     void'($urandom(seed));
-    load_case(case_directory, case_name);
+    if (test_name == "rows")
+      build_rows_case(ROWS_VECTORS);
+    else
+      load_case(case_directory, case_name);
 
     case (test_name)
       "workload": test_workload();
@@ -1948,6 +2166,7 @@ module gemv_tile_tb;
       "reset_pulse": test_reset_pulse();
       "regport": test_regport();
       "vector_holds": test_vector_holds();
+      "rows": test_rows();
       default: ;
     endcase
     wait_cycles(16);

@@ -1,15 +1,25 @@
 #!/usr/bin/env bash
-# usage: tb/run.sh [test ...]   (default: every run listed in design.json)
+# usage: [ROWS=N] tb/run.sh [test ...]   (default: every run listed in design.json)
+# the hex cases hold 12 rows, so at another row count only +test=rows runs by default
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+rows=${ROWS:-12}
+if ! [[ "$rows" =~ ^[0-9]+$ ]]; then
+  echo "ROWS must be a whole number, not '$rows'"
+  exit 2
+fi
+out=build/bench/rows$rows
 mkdir -p "$out"
 
 read -r -a files < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+if [ $# -eq 0 ] && [ "$rows" -ne 12 ]; then
+  echo "ROWS=$rows: the hex cases hold 12 rows, so only +test=rows runs"
+  runs=("+test=rows")
+fi
 if [ $# -gt 0 ]; then
   runs=()
   for test in "$@"; do
@@ -19,7 +29,8 @@ fi
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique -O1 \
-  +define+SLICE_PORT_CHECKS --Mdir "$out/obj" --top-module gemv_tile_tb -o bench \
+  +define+SLICE_PORT_CHECKS +define+DUT_ROWS_OVERRIDE -GROWS="$rows" \
+  --Mdir "$out/obj" --top-module gemv_tile_tb -o bench \
   sim/models/*.v "${files[@]}" tb/gemv_tile_tb.sv > "$out/build.log" 2>&1 || {
   grep -m 5 '%Error' "$out/build.log" || tail -n 20 "$out/build.log"
   echo "0 passed, ${#runs[@]} failed"
@@ -45,3 +56,4 @@ for args in "${runs[@]}"; do
   fi
 done
 echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -42,6 +42,16 @@ signoff_run() {
   [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
+# directed run at 16 rows a slice and at the design's 12
+bench_rows() {
+  local status=0 rows
+  for rows in 16 12; do
+    ROWS=$rows bash tb/run.sh rows || status=1
+    grep -hE '^rows: (ROWS|ID|FAIL|[0-9]+ of)' "build/bench/rows$rows/run.test=rows.log" 2>/dev/null
+  done
+  return $status
+}
+
 mkdir -p build/signoff
 
 # the bench, its mutants and coverage run beside the flow
@@ -53,6 +63,7 @@ function_job=$!
 step model bash tests/run_model.sh
 step factor-tables "$PYTHON" tools/gen_factor_tables.py --check
 step fp32-units bash tests/fp/run.sh
+step bench-rows bench_rows
 step slice-place make THREADS="$THREADS" build/gemv_slice/4_place.odb
 step front-synth make THREADS="$THREADS" build/gemv_front/1_synth.v
 step tile-synth make THREADS="$THREADS" build/gemv_tile/1_synth.v
