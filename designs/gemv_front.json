@@ -27,6 +27,7 @@
   "bench": {
     "top": "gemv_tile_tb",
     "files": [
+      "rtl/gemv_config.sv",
       "rtl/gemv_sync.sv",
       "rtl/gemv_sram_256x64.sv",
       "rtl/gemv_sram_256x34.sv",

@@ -1,6 +1,7 @@
 {
   "top": "gemv_slice",
   "files": [
+    "rtl/gemv_config.sv",
     "rtl/gemv_clock_gate.sv",
     "rtl/gemv_sram_256x64.sv",
     "rtl/gemv_sram_256x34.sv",

@@ -9,7 +9,8 @@ FP32 result per row. All streams use valid/ready handshakes on the core clock
 another clock.
 
 The sizing parameter ``ROWS`` is 12, chosen from the trial synthesis (see the
-README). It sets the weight and scale widths and the row rate, and takes the
+README), and is set in the package ``gemv_config``, which the tile and the
+slices both read. It sets the weight and scale widths and the row rate, and takes the
 even values from 12 to 20, since the scale sideband carries ``ROWS``/2 bits per
 slice. The figures in this document are for ``ROWS`` = 12, and each width is
 also given as a formula of ``ROWS``.

@@ -1,6 +1,6 @@
-module gemv_slice #(
-  parameter int ROWS = 12
-) (
+module gemv_slice
+  import gemv_config::ROWS;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,

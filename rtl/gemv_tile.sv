@@ -1,6 +1,6 @@
-module gemv_tile #(
-  parameter int ROWS = 12
-) (
+module gemv_tile
+  import gemv_config::ROWS;
+(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                reg_clk,
@@ -328,9 +328,7 @@ module gemv_tile #(
   logic        p_valid [SLICES];
   logic [31:0] p_data [SLICES];
 
-  gemv_slice #(
-    .ROWS (ROWS)
-  ) u_slice0 (
+  gemv_slice u_slice0 (
     .clk         (clk),
     .rst_n       (partition_rst_n[0]),
     .scan_en     (scan_en),
@@ -351,9 +349,7 @@ module gemv_tile #(
     .p_data      (p_data[0])
   );
 
-  gemv_slice #(
-    .ROWS (ROWS)
-  ) u_slice1 (
+  gemv_slice u_slice1 (
     .clk         (clk),
     .rst_n       (partition_rst_n[1]),
     .scan_en     (scan_en),
@@ -374,9 +370,7 @@ module gemv_tile #(
     .p_data      (p_data[1])
   );
 
-  gemv_slice #(
-    .ROWS (ROWS)
-  ) u_slice2 (
+  gemv_slice u_slice2 (
     .clk         (clk),
     .rst_n       (partition_rst_n[2]),
     .scan_en     (scan_en),
@@ -397,9 +391,7 @@ module gemv_tile #(
     .p_data      (p_data[2])
   );
 
-  gemv_slice #(
-    .ROWS (ROWS)
-  ) u_slice3 (
+  gemv_slice u_slice3 (
     .clk         (clk),
     .rst_n       (partition_rst_n[3]),
     .scan_en     (scan_en),

@@ -1,12 +1,10 @@
 `timescale 1ns/1ps
 
-// ROWS reaches the design only under DUT_ROWS_OVERRIDE (tb/run.sh), because sign-off's bench may not override
-// the design's parameters and a netlist has none
+// ROWS must equal the design's own (package gemv_config), which the ID register reads back
 module gemv_tile_tb #(
   parameter int ROWS = 12
 );
 
-  localparam int DESIGN_ROWS = 12;
   localparam int CASE_ROWS = 12;
   localparam int GROUPS = 256;
   localparam int ACT_CAPACITY = 8192;
@@ -132,11 +130,7 @@ module gemv_tile_tb #(
   logic [31:0] reg_wdata = '0;
   wire [31:0] reg_rdata;
 
-  gemv_tile
-`ifdef DUT_ROWS_OVERRIDE
-    #(.ROWS (ROWS))
-`endif
-    dut (
+  gemv_tile dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .reg_clk   (reg_clk),
@@ -2134,13 +2128,6 @@ module gemv_tile_tb #(
         finish_run();
       end
     endcase
-`ifndef DUT_ROWS_OVERRIDE
-    if (ROWS != DESIGN_ROWS) begin
-      fail($sformatf("ROWS %0d reaches the design only with +define+DUT_ROWS_OVERRIDE (tb/run.sh)", ROWS));
-      finish_run();
-      @(posedge clk);
-    end
-`endif
     if (test_name != "rows" && ROWS != CASE_ROWS) begin
       fail($sformatf("the cases of %s hold results of %0d rows, not ROWS %0d; only +test=rows runs at other row counts",
                      case_directory, CASE_ROWS, ROWS));

@@ -13,6 +13,13 @@ out=build/bench/rows$rows
 mkdir -p "$out"
 
 read -r -a files < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# another row count takes a copy of the row count's package
+if [ "$rows" -ne 12 ]; then
+  sed "s/localparam int ROWS = [0-9]*;/localparam int ROWS = $rows;/" rtl/gemv_config.sv > "$out/gemv_config.sv"
+  grep -q "ROWS = $rows;" "$out/gemv_config.sv" || { echo "no ROWS in rtl/gemv_config.sv"; exit 1; }
+  files=("${files[@]/rtl\/gemv_config.sv/$out/gemv_config.sv}")
+fi
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
@@ -29,7 +36,7 @@ fi
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique -O1 \
-  +define+SLICE_PORT_CHECKS +define+DUT_ROWS_OVERRIDE -GROWS="$rows" \
+  +define+SLICE_PORT_CHECKS -GROWS="$rows" \
   --Mdir "$out/obj" --top-module gemv_tile_tb -o bench \
   sim/models/*.v "${files[@]}" tb/gemv_tile_tb.sv > "$out/build.log" 2>&1 || {
   grep -m 5 '%Error' "$out/build.log" || tail -n 20 "$out/build.log"

@@ -48,9 +48,7 @@ module reset_x_tb #(
   logic [31:0]          reg_rdata;
   logic [11:0]          scan_out;
 
-  gemv_tile #(
-    .ROWS (ROWS)
-  ) u_tile (
+  gemv_tile u_tile (
     .clk       (clk),
     .rst_n     (rst_n),
     .reg_clk   (reg_clk),

@@ -50,10 +50,10 @@ def main():
     sources = [ROOT / "tests/reset_x/reset_x_tb.sv", ROOT / "tests/reset_x/icg_check.v"]
     sources += sorted(rtl.glob("*.sv"))
     sources += sorted((ROOT / "sim/models").glob("fakeram*.v"))
-    # the bench takes the tile's own ROWS
-    rows = re.search(r"parameter int ROWS = (\d+)", (rtl / "gemv_tile.sv").read_text())
+    # the bench takes the design's own ROWS
+    rows = re.search(r"localparam int ROWS = (\d+)", (rtl / "gemv_config.sv").read_text())
     if not rows:
-        sys.exit("no ROWS parameter in gemv_tile.sv")
+        sys.exit("no ROWS in gemv_config.sv")
     compile_run = subprocess.run(["iverilog", "-g2012", "-o", str(work / "tile.vvp"), "-s", "reset_x_tb",
                                   f"-Preset_x_tb.ROWS={rows.group(1)}"]
                                  + [str(path) for path in sources], capture_output=True, text=True)
