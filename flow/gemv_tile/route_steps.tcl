@@ -11,9 +11,11 @@ set route_layer_adjustments {M2 0.35 M3 0.25 M4-M7 0.15}
 # overflow bound
 # What those 74 left lay in one place, where the activation bus to the front
 # end's west pins leaves the middle channel beside the adder tree's logic.
-# The detailed router is given up to 100 such overflows to resolve; whatever it
-# leaves is read in its markers and at sign-off.
-set route_overflow_limit 100
+# The detailed router is given up to 150 such overflows to resolve; whatever it
+# leaves is read in its markers and at sign-off. On the slice of
+# route_slice_08 the tile's global route gives 119, at the north-west corner
+# and where the west strip meets the middle channel.
+set route_overflow_limit 150
 
 # repairs on global routes
 # Global routes take the top's nets round the partitions and through the
