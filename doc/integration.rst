@@ -9,34 +9,21 @@ the activation vector on to its east neighbor. Two revisions are built from the
 same netlists, the base outline of 412.02 x 257.52 um and a narrow one whose
 east edge is at 387.3 um.
 
-Each figure names its run, since figures change whenever the tile is rebuilt.
-The tile's layout is the routed tile of run route_tile_07 after its hold and
-slew ECO, finished and checked in run signoff_05, on the partitions of
-route_slice_06 and route_front_04. Its views were written from it by
-``make views`` in run views_02. The tile is not signed off. In signoff_05 it
-misses setup (-267.7 ps at SS), hold (-4.7 ps at FF on 3 endpoints) and 9
-pin slews. The narrow revision was routed, given its own ECO and finished
-in run narrow_04, from the base's placement and netlists, and checked in the
-partial run signoff_06: it misses setup (-252.7 ps at SS), hold (-15.2 ps at
-FF on 6 endpoints) and 4 pin slews. Its views were written in run views_03.
-The figures below are the base's unless a row names the narrow revision.
-The databases, GDS and views of these runs were lost with the machine that
-made them. Both revisions were then built again by make on a changed clock
-and ECO (route_tile_09 and narrow_05, checked in signoff_07 and signoff_08):
-the base misses setup by 205.0 ps at SS and passes hold, and the narrow
-revision misses setup by 247.6 ps, hold by 2.2 ps at FF and port-register
-skew. Their views were written by ``make views`` in run views_04; the pin,
-timing-arc and drop figures below are those of the earlier layouts unless a
-section names the new runs. In views_04 the base's FF model gives clock tree
-paths of 176.3 to 182.3 ps, which flat timing at FF (308.4 to 370.7 ps) does
-not bear out; the cause has not been found.
+Every figure below comes from the release run release_02 (runs/release_02.rst),
+which built both revisions and all three levels from RTL by ``make signoff``
+at commit 9480a80 (release 1.0), and from its ``make views``. The partitions
+are signed off. Neither revision of the tile is. The base misses setup at SS
+by 1,018.2 ps, hold at FF by 2.4 ps on one scan link, a clock pin slew at TT
+and the slew limit on 42 pins, and flat insertion delay and skew at SS. The
+narrow revision was not finished in release_02 (Revisions).
+The figures are the base's unless a row names the narrow revision.
 
 Pins
 ----
 
 The ports, their widths and their protocols are specified in the interface
 document (Ports). The table gives where they lie on the base outline, as read
-from the abstract of views_02. Every signal pin is 24 nm wide and reaches 84 nm
+from the abstract of release_02. Every signal pin is 24 nm wide and reaches 84 nm
 into the outline. No pin lies on the north edge.
 
 .. list-table::
@@ -105,9 +92,9 @@ along the south strip and up the two vertical channels to the partitions'
 clock pins, and the top's registers hang on a spine along the strips and
 channels (specification, Floorplan).
 
-Flat timing over all 23,659 registers on ``clk``, with the partitions' own
-netlists and parasitics, measured these insertion delays from the ``clk`` pin
-on the base tile of route_tile_09 (func mode).
+Flat timing over every register on ``clk``, with the partitions' own
+netlists and parasitics (``tests/flat_timing.sh``, func mode), measured these
+insertion delays from the ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -117,27 +104,27 @@ on the base tile of route_tile_09 (func mode).
      - Latest register (ps)
      - Skew (ps)
    * - SS
-     - 488.0
-     - 570.9
-     - 82.9
+     - 509.1
+     - 628.8
+     - 119.7
+   * - TT
+     - 395.8
+     - 479.2
+     - 83.4
    * - FF
-     - 308.4
-     - 370.7
-     - 62.3
+     - 329.0
+     - 405.9
+     - 76.9
 
-The specification allows 595 ps of insertion delay and 100 ps of skew, and
-the tile meets both at both corners. The earliest register at SS is in the
-front end (``u_front/u_build.g_slice[1].g_lane[3].u_lane.product_high[0]_reg``)
-and the latest is ``u_result_fifo.entry[1427]_reg``. The layout of
-signoff_05, whose views are described below, had 599.3 to 702.0 ps at SS
-(102.7 ps of skew) and 373.5 to 442.4 ps at FF. The narrow revision's flat
-timing has not been run. Sign-off's own clock
-check passes in signoff_05, with the port registers within 40.2 ps of their
-mean and a clock slew of 46.8 ps.
+The specification allows 595 ps of insertion delay and 100 ps of skew.
+The base tile misses both at SS and meets both at TT and FF. Its latest
+register at SS is ``u_result_fifo.entry[988]_reg`` and its earliest
+``u_slice1/g_side[0].u_side.write_address[5]_reg``. The chip should take
+these flat figures, not the figures of one level's timer, for ``clk``.
 
-The timing views give the chip's timer a clock tree path on each clock pin. Its
-values (run views_02) are estimates, because they rest on the partitions'
-abstracts and carry no on-chip variation derate.
+The timing views give the chip's timer a clock tree path on each clock pin,
+rise and fall. Its values are estimates, because they rest on the
+partitions' abstracts and carry no on-chip variation derate.
 
 .. list-table::
    :header-rows: 1
@@ -147,17 +134,19 @@ abstracts and carry no on-chip variation derate.
      - TT (ps)
      - FF (ps)
    * - ``clk``, min to max
-     - 568.5 to 699.7
-     - 438.4 to 533.9
-     - 358.5 (min), 256.0 (max)
+     - 496.3 to 682.2
+     - 384.4 to 521.7
+     - 321.4 to 441.9
    * - ``reg_clk``, min to max
-     - 48.4 to 56.2
-     - 37.3 to 43.8
-     - 31.1 to 37.0
+     - 79.0 to 92.1
+     - 56.9 to 68.1
+     - 45.1 to 54.8
 
-The FF view gives ``clk`` a maximum clock tree path below its minimum, which
-flat timing at FF (373.5 to 442.4 ps) contradicts. The cause has not been
-found, so the chip should take the flat figures above for ``clk`` at FF.
+``tests/flat_timing.sh --views`` holds these paths to flat timing at each
+corner in func mode. On the base tile of release_02 the tile's paths agree
+with flat timing within 2.3 ps at SS, TT and FF. The partitions' own views
+give paths 5 to 11 ps shorter than flat timing at their registers, which the
+script reports without a bar.
 
 Port timing
 -----------
@@ -231,19 +220,18 @@ budget.
      - Summed
      - Limit
    * - VDD
-     - 0.941%
-     - 0.714% (``gemv_slice``)
-     - 1.655%
+     - 1.055%
+     - 0.485% (``gemv_slice``)
+     - 1.540%
      - 3%
    * - VSS
-     - 0.763%
+     - 1.014%
      - 0.733% (``gemv_front``)
-     - 1.496%
+     - 1.747%
      - 3%
 
-The tile's drops were read in run signoff_05 and the partitions' in runs of
-their power and drop checks alone on the same layouts, then summed by the
-project's script. The analysis takes the power of each run at TT with bench
+The drops of each level were read in its sign-off run of release_02 and
+summed by the project's script (``tests/ir_sum.py``). The analysis takes the power of each run at TT with bench
 activity, which is an estimate.
 
 Keep-outs
@@ -280,8 +268,8 @@ constrained.
 
 ``scan_en`` is also the test enable of every clock gate, and ``scan_mode``
 holds every internal reset inactive, which lets the chains shift whatever the
-reset pins do. The tile has 12 chains, each in one clock domain (interface document,
-Scan). In the layout of signoff_05 they are as follows.
+reset pins do. The tile has 12 chains, each in one clock domain (interface
+document, Scan). In both revisions of release_02 they are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -291,19 +279,23 @@ Scan). In the layout of signoff_05 they are as follows.
      - Clock
      - Through
    * - 0, 1
-     - 2,150
+     - 2,225
      - ``clk``
      - ``u_slice0`` and top registers
-   * - 2 to 7
-     - 2,151
+   * - 2
+     - 2,225
      - ``clk``
-     - ``u_slice1`` to ``u_slice3``, two each, and top registers
+     - ``u_slice1`` and top registers
+   * - 3 to 7
+     - 2,226
+     - ``clk``
+     - ``u_slice1`` to ``u_slice3`` and top registers
    * - 8, 9
-     - 2,151
+     - 2,226
      - ``clk``
      - ``u_front`` and top registers
    * - 10
-     - 2,151
+     - 2,226
      - ``clk``
      - top registers
    * - 11
@@ -311,8 +303,8 @@ Scan). In the layout of signoff_05 they are as follows.
      - ``reg_clk``
      - ``reg_clk`` registers
 
-Scan shift on the final netlists passed on all 12 chains in runs signoff_02,
-signoff_03, signoff_04 and signoff_05.
+Scan shift on the final netlists of the base tile and its partitions passed
+on all 12 chains in release_02 (``tests/scan/run.py``).
 
 Resets
 ------
@@ -333,8 +325,8 @@ Every ``fwd_`` output and ``act_ready`` is driven by a register, and every
 path between two tiles runs from a register of one to a register of the other
 on ``clk``.
 
-The timing views of views_02 give these arcs from the ``clk`` pin, as estimates
-at an output load of 11.52 fF.
+The base tile's timing views of release_02 give these arcs from the ``clk``
+pin, as estimates at an output load of 11.52 fF.
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +335,14 @@ at an output load of 11.52 fF.
      - SS (ps)
      - FF (ps)
    * - ``clk`` to ``fwd_*`` and ``act_ready``
-     - 789.1 to 1,195.6
-     - 492.7 to 765.1
+     - 719.3 to 867.8
+     - 455.6 to 523.3
    * - setup of ``act_*`` and ``fwd_ready``
-     - -408.1 to -35.0
-     - -289.7 to -22.7
+     - -347.0 to -70.3
+     - -262.7 to -20.5
    * - hold of ``act_*`` and ``fwd_ready``
-     - 144.5 to 505.1
-     - 84.2 to 339.7
+     - 159.5 to 419.5
+     - 70.7 to 299.3
 
 The latest outputs at SS come after the next edge at the ``clk`` pin, so with
 both tiles clocked at the same time a path between them does not fit in one
@@ -370,7 +362,7 @@ Revisions
      - 412.02 x 257.52 um (106,103 um2)
      - 387.288 x 257.52 um (99,734 um2)
    * - Netlists of all three levels
-     - synthesized netlists of the base
+     - synthesized netlists of release_02
      - the same netlists
    * - West, north and south pins
      - as in the table above
@@ -379,37 +371,35 @@ Revisions
      - at x = 412.02 um
      - the same order, heights and layer, at the new east edge
    * - Runs
-     - route_tile_07 with its ECO, signoff_05, views_02
-     - narrow_04 (route, ECO, finish), signoff_06 (partial), views_03
+     - release_02: route, ECO, finish, sign-off, views
+     - release_02: route only
    * - Setup at SS, hold at FF
-     - -267.7 ps, -4.7 ps (3 endpoints) in signoff_05
-     - -252.7 ps, -15.2 ps (6 endpoints) in signoff_06
+     - -1,018.2 ps, -2.4 ps (1 endpoint) at sign-off
+     - -785.7 ps, -26.3 ps after the route stage, before the ECO
    * - Pins over the slew limit at SS
-     - 9 (signoff_05)
-     - 4 (signoff_06)
+     - 42 at sign-off
+     - not measured
    * - ECO stage
      - flow/eco.tcl with flow/gemv_tile/eco_steps.tcl
      - eco/narrow_eco.tcl: the same, with a buffer for each net over the
        slew limit and delay cells at the hold endpoints left by the repair
    * - Partitions
-     - route_slice_06 and route_front_04
+     - the slice and front end of release_02
      - the same layouts and views (not re-hardened)
 
-The narrow revision's views are written to ``build/views/narrow/gemv_tile/``
-in the same form as the base's (views_03). Its FF model shows the same
-anomaly as the base's: a maximum clock tree path of 240.6 ps below the
-minimum of 334.5 ps. Its pin coordinates were compared with the base's by
-``tools/compare_pins.py`` (1,505 signal pins, none moved but the east pins
-with the edge, run narrow_04). Its clock insertion delay and skew were not
-measured in flat timing.
+The narrow revision of release_02 stopped after its route stage, so it has
+no ECO, GDS, views, sign-off, pin comparison, flat timing or scan shift of
+its own. Its outline, pins and chains are set by its floorplan stage, which
+compares its chains with the base's, and in narrow_07, an earlier layout of
+the same floorplan, ``tools/compare_pins.py`` found 1,505 signal pins, none
+moved but the east pins with the edge.
 
 Views
 -----
 
 ``make views`` writes the views of each revision and level into
-``build/views/<revision>/<level>/``. Those of the base tile were written in run
-views_02, those of the narrow tile in views_03, and those of the partitions
-in views_01.
+``build/views/<revision>/<level>/``. Those of every level and both revisions
+were written by ``make views`` in release_02.
 
 .. list-table::
    :header-rows: 1
@@ -442,19 +432,17 @@ Note the following about these files.
   not three extractions.
 - The SRAM cells in the GDS are empty, because the kit's fakeram macros have
   no layout. The chip's stream must supply them.
-- The timing models carry no on-chip variation derate. In views_01, on the
-  layout of signoff_03, the SS model's clock tree path equaled the tile's
-  latency with derates off. In views_02 the FF model's maximum clock tree
-  path is below its minimum (Clocks). The models list ``VDD`` and ``VSS`` as
-  input pins without arcs, and the front end's four constant ``tb_factor``
-  sign outputs have no arc.
+- The timing models carry no on-chip variation derate. The tile's clock
+  tree paths are written from the latency report of each corner's session,
+  and ``tests/flat_timing.sh --views`` holds them to flat timing (Clocks).
+  The models list ``VDD`` and ``VSS`` as input pins without arcs, and the
+  front end's four constant ``tb_factor`` sign outputs have no arc.
 - The Liberty is written from the flow's SDC without ``set_driving_cell``,
   because the model would otherwise count the clock pin's driver into every
   arc.
 - Each mode SDC is the mode's constraints read on the routed tree at SS, with
   every budget written against the register that was nearest the mean clock
-  arrival there. Read back at SS in views_01, each gave the same worst setup
-  and hold slack as the constraint files it came from.
+  arrival there.
 - The partitions' abstracts allow mirrored placement. The tile's allows none,
   since no flipped tile has been checked.
 
@@ -467,6 +455,5 @@ SRAM arc rests on them and is an estimate: all timing models of every
 level, the tile's setup and hold, the forward arcs above, and the power
 figures, which also take the SRAMs' power from the specification. The tile's
 timing models and the tile's own sign-off timing also rest on the partitions'
-abstracts. The flat figures of signoff_05 use the partitions' netlists and
-parasitics instead and are the reference for the clock figures. The tile's
-figures of signoff_05 come from a partial run, without the function checks.
+abstracts. The flat figures use the partitions' netlists and parasitics
+instead and are the reference for the clock figures.

@@ -105,3 +105,8 @@ route_tile_15,gemv_tile_narrow,route,-437.0,-77866.6,-8.1,3,1,,41710,"make narro
 route_tile_15,gemv_tile_narrow,eco,-1258.0,-29353.5,2.5,,1,,,"tile ECO without the margins: 1,273 nets rerouted, a rebuffer net of 110.2 fF and 871.8 ps of wire; not finished or signed off"
 route_tile_15,gemv_tile,route,-158.6,-30254.9,-20.2,0,1,,43343,"the same tree routed again with setup and hold repaired on global routes (route_grt_repair 1) before the detailed route"
 route_tile_15,gemv_tile,eco,-158.6,-29484.4,5.8,,218,,,"hold and electrical repair only (eco_setup_repair 0): 247 nets changed, router stopped after 64 rounds with 218 markers, 101 at the north-west corner; not finished or signed off"
+release_02,gemv_slice,signoff,14.8,0.0,4.7,0,0,3818.3,28305,"make signoff from a clean clone (9480a80, THREADS=5); SIGNOFF PASS (27 checks), again with --release; --record unchanged"
+release_02,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,34036,"make signoff from a clean clone (9480a80, THREADS=5); SIGNOFF PASS (27 checks), again with --release; --record unchanged"
+release_02,gemv_tile,route,-702.3,-431861.8,-32.9,119,92,,42522,"route stage of the release run on the slice of release_02: 119 global-route overflows at the north-west corner and the middle channel's west end (bound raised to 150)"
+release_02,gemv_tile,eco,-1018.2,-225072.9,-2.4,,1505,,,"tile ECO: 3,636 nets changed, 2,485 rerouted round the congestion; the ECO router reported 1,505 markers, sign-off's checker none"
+release_02,gemv_tile,signoff,-1018.2,,-2.4,,0,5798.0,25455,"SIGNOFF FAIL: 22 passed; routing, drc and lvs fail only on stale pending rows; slack, clocks, electrical and record open; flat insertion 628.8 ps and skew 119.7 ps at SS"

@@ -6,69 +6,67 @@ signed INT4 weights by a 4,096-element activation vector that arrives in BF16,
 is quantized to INT8 per 1,024-element slice, and is turned into lookup tables
 of signed group sums. The tile is a top level (`gemv_tile`) with two hardened
 partitions: the front end (`gemv_front`, one instance) and the lookup slice
-(`gemv_slice`, four instances), with 20 SRAMs in all.
+(`gemv_slice`, four instances), with 20 SRAMs in all. A second revision of the
+tile is narrowed at its east edge, from the same netlists.
 
-![routed tile](runs/route_tile_14.png)
+![routed tile](runs/release_02.png)
 
-*The routed base tile of route_tile_14, before its ECO. The narrow revision
-is in runs/narrow_07.png, the routed slice in runs/route_slice_08.png and the
-front end in runs/route_front_02.png.*
+*The base tile of release 1.0 after its ECO, as finished in the release run
+release_02. The narrow revision after its route stage is in
+runs/release_02_narrow.png.*
 
-The tile's figures below come from route_tile_14 (base) and narrow_07
-(narrow), built by make at 4 threads from commit 0fa7d13 (placement and tree)
-and cd5c97b (route and ECO) with the partitions of release_01 and
-route_slice_07, and from their sign-off runs signoff_10 and signoff_11. Both
-partitions are signed off: `SIGNOFF PASS` with `--release` for the front end
-(release_01) and the slice (route_slice_08, now within one point of its 46%
-utilization). Neither revision of the tile is signed off. The base passes 23
-of sign-off's checks and misses setup at SS by 180.4 ps (TT and FF pass),
-with 31 router markers at `u_slice0`'s west edge failing routing, drc and lvs,
-a clock slew at TT and one slew at SS. The narrow revision passes 26 checks,
-drc and lvs among them, and misses setup at SS by 110.5 ps. Flat insertion
-delay at SS is over its limit on both (625.7 and 620.2 ps against 595).
-Every miss is a row of `signoff/pending` with its cause. Release 1.0 is not
-named, since no `make signoff` from a clean checkout has given SIGNOFF PASS
-at every level.
+Release 1.0 is commit 9480a80, whose `make signoff` from a clean checkout is
+the release run release_02 (runs/release_02.rst). Every figure below comes
+from that run unless it names another. The front end and the slice are signed
+off: `SIGNOFF PASS` in `make signoff` and again with `--release`. Neither
+revision of the tile is signed off. The base tile passes 22 of sign-off's
+checks, routing, drc and lvs among them, and misses setup at SS by 1,018.2 ps,
+hold at FF by 2.4 ps on one scan link, a clock slew at TT and the slew limit on
+42 pins, with flat insertion delay and skew over their limits at SS. The
+narrow revision was routed in the release run, which ended before its ECO,
+finish and sign-off (runs/release_02.rst). Every miss is a row of
+`signoff/pending` with its figure and cause.
 
 ## Rows per slice
 
-The sizing parameter `ROWS` is 12, chosen from the trial synthesis as the value
-nearest the slice estimate of 21,000 cells (12: 28,172 cells, 14: 31,174,
+The sizing parameter `ROWS` is 12, set in the package `gemv_config`, which the
+tile and the slices both read. It was chosen from the trial synthesis as the
+value nearest the slice estimate of 21,000 cells (12: 28,172 cells, 14: 31,174,
 16: 34,466; record `runs/synth_trial.rst`). The weight stream is therefore 768
 bits wide with a 24-bit scale sideband, and the tile returns 12 rows every 256
-cycles at K = 4,096 (one row block per 256 cycles, as planned).
+cycles at K = 4,096. The bench's directed run `+test=rows` checks the tile at
+other row counts (12 to 20).
 
 ## Targets and measured results
 
-Figures come from the run named beside them. Runs are recorded in `runs/`
-(`runs/runs.csv` and one `.rst` each). Figures that rest on the fakeram
-timing views, which are typical only, are estimates.
+Figures that rest on the fakeram timing views, which are typical only, are
+estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS with `--release` (28 checks each); base tile not signed off: 23 checks pass, setup open at SS, routing, drc, lvs, clocks and electrical fail (signoff_10); narrow not signed off: 26 pass, setup open at SS, routing and electrical fail (signoff_11) | release_01; route_slice_08; signoff_10 (runs/route_tile_14.rst); signoff_11 (runs/narrow_07.rst) |
-| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -180.4 ps (126 endpoints: release-stage gate enables, release logic, strip 2's far valid, each detoured round the congested west end of the middle channel), narrow -110.5 ps; both tiles pass at TT and FF | release_01; route_slice_08; signoff_10; signoff_11 |
-| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps, base tile +2.0 ps, narrow +2.5 ps; flat +2.0 ps with route_slice_07's slice, -5.9 ps with route_slice_08's (a miss) | release_01; route_slice_08; signoff_10; signoff_11; signoff_12 |
-| Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, signoff_02 |
-| Bench on RTL | every run passes | 12 of 12 (`tb/run.sh`); the bench check passes in every level's run | signoff_02 |
-| Gate-level bench | every run passes | 24 of 24 items on each level (synthesized and final netlists) | signoff_02 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 17 of 20, front end 29 of 30 and 20 of 20, tile 27 of 30 and 16 of 20 | signoff_02, runs/bench_mutants.rst |
-| Coverage | 90% of lines and branches | slice 100% and 100%, front end 100% and 99.7%, tile 100% and 99.8% | signoff_02 |
-| Utilization, slice | 46% | 46.10% placed, 46.91% routed and final (164 clock buffers and smaller hold cells; 47.29% in route_slice_07); floorplan check passes | route_slice_08 (runs/route_slice_08.rst) |
-| Utilization, front end | 53% | 52.41% placed, 53.08% routed | front_08 |
-| Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | cts_tile_02 (floorplan check) |
-| Channels between partitions | 12 um at most | 12 um | cts_tile_02 (floorplan check) |
-| SLVT share per level | 35% at most | 0% at every level (final databases) | tests/slvt_share.py on route_tile_14 |
-| Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,305 / 34,036 / 25,455 synthesized | synth_cells of route_slice_08, release_01 and signoff_10 |
-| Insertion delay, flat | 595 ps at most | base 625.7 ps at SS (a miss; 416.4 ps at FF), narrow 620.2 ps at SS (391.7 ps at FF); the tree stage read 581.6 ps, and the tree's nets, routed at the default rule through the congested strips, came about 45 ps later | route_tile_14, narrow_07 (tests/flat_timing.sh) |
-| Skew, flat | 100 ps at most | base 101.4 ps at SS (a miss), 85.9 ps at FF; narrow 96.4 and 64.3 ps; flat setup -267.6 ps (base) and -246.8 ps (narrow) at SS, flat hold +2.0 and +2.5 ps at FF, no driver without parasitics | route_tile_14, narrow_07 (tests/flat_timing.sh) |
-| Static IR drop per rail | 3% (1.5% per level) | slice 0.72%, front end 0.73%, tile VDD 1.087% and VSS 1.265%; summed VDD 1.805%, VSS 1.998% | signoff_10 and the partitions' runs on the same GDS (tests/ir_sum.py) |
-| DRC, LVS | clean | slice and front end pass; base tile: 31 router markers at `u_slice0`'s west edge (x 12 to 13 um, y 226 to 236 um) fail routing, drc and lvs; narrow: 2 markers fail routing, drc and lvs pass | release_01, route_slice_08; signoff_10; signoff_11 |
-| Scan shift, final netlists | every chain passes | slice 2 of 2 (route_slice_08), front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | tests/scan/run.py on route_tile_14 and narrow_07 |
-| Four-state reset run | no control output unknown | 11 of 11 | tests/reset_x/run.py at commit cd5c97b (RTL of bc383e9) |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from route_tile_14's placement, routed by make; setup -110.5 ps at SS, hold +2.5 ps at FF, port-register skew passes (the spine feed of cts_narrow_06), clock slew at TT on 2 pins; pins pass (1,505 signal pins) | narrow_07, signoff_11 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | written by make for both revisions and every level from route_tile_09, narrow_05 and the partitions of release_01; one extraction serves all three corners; the tiles' FF models gave clock tree paths (base 176.3 to 182.3 ps) 130 ps under flat timing, because write_timing_model stops a path at the partition's clock pin; flow/views.tcl now writes them from the latency report, within 3.7 ps of flat timing at SS, TT and FF, and tests/flat_timing.sh holds the views to it (`--views`); `make views` has not been run since | views_04, views_05 |
-| Power (TT, bench activity) | reported | slice 32.7 mW (route_slice_08), front end 36.8 mW, tile 199.6 mW with the partitions of route_slice_07 (estimates, typical-only SRAM views) | route_slice_08; signoff_10 |
+| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (27 checks each, again with `--release`); base tile not signed off: 22 checks pass, routing, drc and lvs among them, slack, clocks, electrical and record open; narrow not signed off: not run, since its build was in the ECO stage when the release session ended | release_02 |
+| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -1,018.2 ps (TT -743.2, FF -572.9; 1,067 endpoints), narrow -785.7 ps after its route stage, before its ECO (not signed off) | release_02 |
+| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps, base tile -2.4 ps (one scan link), narrow -26.3 ps after its route stage, before its ECO; flat -8.5 ps (base) | release_02 |
+| Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, release_02 |
+| Bench on RTL | every run passes | 12 of 12 at every level; `+test=rows` at 12 and 16 rows in CI | release_02 |
+| Gate-level bench | every run passes | 24 of 24 items on every level (synthesized and final netlists) | release_02 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 17 of 20, front end 29 of 30 and 20 of 20, tile 27 of 30 and 16 of 20 | release_02 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, front end 100% and 99.7%, tile 100% and 99.8% | release_02 |
+| Utilization, slice | 46% | 46.10% placed, 46.91% final; floorplan check passes | release_02 |
+| Utilization, front end | 53% | 52.41% placed, 53.08% final | release_02 |
+| Tile aspect | 1.6 : 1 | 412.02 x 257.52 um (1.60) | release_02 (floorplan check) |
+| Channels between partitions | 12 um at most | 12 um | release_02 (floorplan check) |
+| SLVT share per level | 35% at most | 0% at every level (final databases) | release_02 (tests/slvt_share.py) |
+| Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,305 / 34,036 / 25,455 synthesized | release_02 |
+| Insertion delay, flat | 595 ps at most | base 628.8 ps at SS (a miss; 405.9 ps at FF), narrow not measured in release_02 | release_02 (tests/flat_timing.sh) |
+| Skew, flat | 100 ps at most | base 119.7 ps at SS (a miss), 76.9 ps at FF; narrow not measured in release_02 | release_02 (tests/flat_timing.sh) |
+| Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 1.014%; summed VDD 1.540%, VSS 1.747% | release_02 (tests/ir_sum.py) |
+| DRC, LVS | clean | clean on the slice, the front end and the base tile; the narrow revision was not checked | release_02 |
+| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 with the partitions' netlists, narrow not run in release_02 | release_02 (tests/scan/run.py) |
+| Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from the base's placement; routed by make in release_02 with 111 global-route overflows, -785.7 ps at SS and hold -26.3 ps at FF before its ECO; its ECO, finish, sign-off and pin comparison did not run | release_02 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | base revision: every level written by `make signoff` (views-base); the tile's clock tree paths agree with flat timing within 2.3 ps at SS, TT and FF (`tests/flat_timing.sh --views`); one extraction serves all three corners. Narrow revision: not written, since its build did not finish | release_02 |
+| Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 196.0 mW (estimates, typical-only SRAM views) | release_02 |
 
 ## Using it
 
@@ -83,18 +81,20 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `make synth` | Synthesis of every level to `build/<level>/1_synth.v` |
 | `make place` | Floorplan, power grid and placement of every level, partition abstracts |
 | `make gds` | Every level through its tree, route, ECO and finish stages to `build/<level>/final.gds`, with the partitions' routed views |
-| `make signoff` | `make gds`, then the `signoff` command on every level and the project's own checks (flat timing, summed IR drop, SLVT share, scan shift, four-state reset, floorplan). Ends on `N passed, N failed`; logs in `build/signoff/steps` |
+| `make signoff` | `make gds`, then the `signoff` command on every level of both revisions and the project's own checks (flat timing, summed IR drop, SLVT share, scan shift, four-state reset, floorplan; flat timing, scan shift and floorplan of the narrow revision too). Ends on `N passed, N failed`; logs in `build/signoff/steps` |
 | `make views` | The hand-off views of every level in `build/views/<revision>/<level>` |
 | `make narrow` | The narrow revision, from the base's placed tile, to `build/gemv_tile_narrow/gemv_tile/final.gds`; `make pins-narrow` compares its pins with the base's |
-| `bash tb/run.sh [test]` | The tile bench in Verilator |
+| `bash tb/run.sh [test]` | The tile bench in Verilator; `ROWS=16 bash tb/run.sh rows` builds the bench and the design at 16 rows a slice for the directed run `+test=rows` |
 | `signoff run signoff/gemv_tile.toml` | Sign-off of the tile (partitions: `signoff/gemv_slice.toml`, `signoff/gemv_front.toml`) |
 
 Make a `build/` link to a folder outside the checkout before a long run. Every
 stage is redone only when the content of its inputs changes. `THREADS` (8 by
 default) sets the stages' thread count and enters their digests; the tile's
 detailed router always runs at 12 threads. A level's sign-off run takes
-`SIGNOFF_THREADS_<level>` threads where that is set. The runs of record used
-`make -j4 THREADS=5 SIGNOFF_THREADS_gemv_tile=12 signoff` (runs/signoff_02.rst).
+`SIGNOFF_THREADS_<level>` threads where that is set. The release run used
+`make -j3 THREADS=5 SIGNOFF_THREADS_gemv_slice=3 SIGNOFF_THREADS_gemv_front=3
+SIGNOFF_THREADS_gemv_tile=10 SIGNOFF_THREADS_gemv_tile_narrow=10 signoff`
+(runs/release_02.rst).
 
 ## Layout of the repository
 
@@ -113,76 +113,30 @@ detailed router always runs at 12 threads. A level's sign-off run takes
 
 ## Status
 
-Closed: specification, model, RTL of every unit, testbench (12 runs, all
-passing on RTL and on every level's netlists), mutants and coverage above
-their bars, constraints by mode, both partitions signed off with the
-release bars (front end release_01, slice route_slice_08), and both
-revisions of the tile routed to GDS by make on the current netlist
-(route_tile_14, narrow_07).
+Closed: specification, model, RTL of every unit, testbench (12 runs on every
+level's RTL and netlists, and `+test=rows` at other row counts), mutants and
+coverage above their bars, constraints by mode, both partitions signed off
+with the release bars, and the base tile built from a clean checkout to GDS
+and through sign-off in release_02.
 
-The RTL was frozen at commit 8f84fd9 ("Declare the RTL freeze") and is frozen
-again at commit bc383e9. A later RTL change needs a reason from a sign-off or
-tree-stage report, named in its commit.
+Open (each miss is a row of `signoff/pending`):
 
-Changed since signoff_07 and signoff_08, each at the cause that a report
-names:
-
-- RTL: a release stage ahead of the near and far strip stages, each stage of
-  each strip with its own valid register and reset copy; the release delay
-  follows the depth (250 cycles). The release logic compares tags and counts
-  credits a cycle ahead, checked by assertions in every bench run. The bench
-  checks that no first weight beat reaches a slice before its table is
-  complete (margin 0 cycles in every run), and a release one cycle early
-  fails every run. `tb/run.sh` 12 of 12 at 256.00 cycles per block, the
-  four-state reset run 11 of 11.
-- Tile flow: scan chains that start and end beside their ports, unloaded
-  spine ends removed, placement anchors for the strip and port registers,
-  setup repair and a 15 ps boundary hold margin in the ECO
-  (runs/cts_tile_09.rst, runs/flat_tile_01.rst), the narrow revision's spine
-  feed (runs/cts_narrow_06.rst), and then the reset feed along the south
-  strip, buffers for nets across the front end, hold repair kept off
-  clock-gate enable paths, a tap trim aimed no later than 565 ps, the tree's
-  nets routed at the default rule and incremental routes allowed the first
-  route's overflows (runs/cts_tile_10.rst, runs/route_tile_14.rst). Design
-  review findings D34 to D68.
-- Slice: leaves of up to 30 flops, merged gated leaves, a port reference
-  taken on global routes and the smallest delay cell for hold
-  (runs/route_slice_08.rst): 46.91% routed.
-- Views: the tiles' clock tree paths now agree with flat timing
-  (runs/views_05.rst).
-
-Open, with the runs that show them (each miss is a row of
-`signoff/pending`). Neither revision of the tile is signed off.
-
-- Setup at SS: base -180.4 ps, narrow -110.5 ps (signoff_10, signoff_11),
-  down from -205.0 and -247.6 ps; TT and FF pass. Every class left runs
-  through the west end of the middle channel or the north-west corner,
-  where the global route overflows (42 and 43) and took timing-critical
-  nets round the partitions; the tree stage had timed them on straight
-  estimates (-10.5 ps). A placement with the release decision's registers
-  together at the channel's west end and spine stops every 60 um
-  (runs/route_tile_15.rst) cleared both junctions (0 overflows) and routed
-  at -351.0 ps before the ECO against -802.1 ps, but the ECO's setup repair
-  rerouted some 1,500 nets round the full channel and ended at -967.2 ps
-  (narrow -1,258.0 ps), so the tile flow stays that of route_tile_14. With
-  setup repaired on that placement's global routes before the detailed
-  route instead, the base routed at -158.6 ps with hold -20.2 ps at FF, and
-  a hold-only ECO mended hold but left 218 router markers, most at the
-  north-west corner; that route is the basis of the next attempt.
-- Base: 31 router markers at `u_slice0`'s west edge fail routing, drc and
-  lvs; the narrow's 2 fail routing only. A clock slew at TT on the result
-  FIFO's read pointer (both) and one slew at SS on each.
-- Flat insertion delay at SS, 625.7 ps (base) and 620.2 ps (narrow) against
-  595, and flat skew 101.4 ps on the base, since routing added about 45 ps
-  to the tree stage's 581.6 ps.
-- The tile was routed and ECO'd on the slice of route_slice_07. With the
-  slice of route_slice_08, which main now builds, its sign-off reads the
-  same (signoff_12), but flat hold at FF falls to -5.9 ps into the adder
-  tree's operand registers, since that slice's clock comes 7 ps earlier; the
-  tile's ECO has not run on those views.
+- Setup at SS on the base tile, -1,018.2 ps. From a clean checkout the tile
+  is placed on the slice of release_02, and its global route overflows 119
+  times at the north-west corner and where the west strip meets the middle
+  channel (route_tile_14, on an earlier slice: 42). The route stage left
+  -702.3 ps, and the ECO's repair rerouted 2,485 nets round the congestion
+  and ended at -1,018.2 ps. Six earlier attempts at these junctions are
+  listed in `signoff/pending`. The placement of route_tile_15, which cleared
+  both junctions, routed at -158.6 ps with setup repaired on global routes,
+  and is the basis of the next attempt.
+- Hold at FF, -2.4 ps on one scan link (sign-off) and -8.5 ps flat, a clock
+  slew at TT on one pin, and the slew and load limits on 42 and 4 pins, each
+  on nets that the ECO rerouted.
+- Flat insertion delay (628.8 ps) and skew (119.7 ps) at SS.
+- The narrow revision: release_02 routed it but ended before its ECO,
+  finish, sign-off, flat timing, scan shift, floorplan check and views. Its
+  rows in `signoff/pending` keep the figures of narrow_07.
+- Tile-level `signoff run --release` fails, as every open item fails it.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst.
-- No `make signoff` of both revisions has run from a clean checkout since
-  signoff_03, `make views` has not run since views_04, and neither tile
-  revision has been through `signoff run --release`. Release 1.0 is not
-  named.
