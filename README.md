@@ -34,8 +34,8 @@ tile and the slices both read. It was chosen from the trial synthesis as the
 value nearest the slice estimate of 21,000 cells (12: 28,172 cells, 14: 31,174,
 16: 34,466; record `runs/synth_trial.rst`). The weight stream is therefore 768
 bits wide with a 24-bit scale sideband, and the tile returns 12 rows every 256
-cycles at K = 4,096. The bench's directed run `+test=rows` checks the tile at
-other row counts (12 to 20).
+cycles at K = 4,096. The bench's directed run `+test=rows` builds the tile at
+another row count from a copy of the package; CI runs it at 16 and 12 rows.
 
 ## Targets and measured results
 
