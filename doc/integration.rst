@@ -15,7 +15,7 @@ at commit 9480a80 (release 1.0), and from its ``make views``. The partitions
 are signed off. Neither revision of the tile is. The base misses setup at SS
 by 1,018.2 ps, hold at FF by 2.4 ps on one scan link, a clock pin slew at TT
 and the slew limit on 42 pins, and flat insertion delay and skew at SS. The
-narrow revision was not finished in release_02 (Revisions).
+narrow revision's sign-off had not ended when this was written (Revisions).
 The figures are the base's unless a row names the narrow revision.
 
 Pins
@@ -372,10 +372,10 @@ Revisions
      - the same order, heights and layer, at the new east edge
    * - Runs
      - release_02: route, ECO, finish, sign-off, views
-     - release_02: route only
+     - release_02: route, ECO, finish, views; sign-off not ended
    * - Setup at SS, hold at FF
      - -1,018.2 ps, -2.4 ps (1 endpoint) at sign-off
-     - -785.7 ps, -26.3 ps after the route stage, before the ECO
+     - -1,094.6 ps, +2.9 ps after the ECO, on the flow's extraction
    * - Pins over the slew limit at SS
      - 42 at sign-off
      - not measured
@@ -387,12 +387,12 @@ Revisions
      - the slice and front end of release_02
      - the same layouts and views (not re-hardened)
 
-The narrow revision of release_02 stopped after its route stage, so it has
-no ECO, GDS, views, sign-off, pin comparison, flat timing or scan shift of
-its own. Its outline, pins and chains are set by its floorplan stage, which
-compares its chains with the base's, and in narrow_07, an earlier layout of
-the same floorplan, ``tools/compare_pins.py`` found 1,505 signal pins, none
-moved but the east pins with the edge.
+The narrow revision's views are written to ``build/views/narrow/gemv_tile/``
+in the same form as the base's. ``tools/compare_pins.py`` found its 1,505
+signal pins where the base has them, but the 267 east pins, which moved with
+the edge, and the floorplan check passes on it (aspect 1.504, the target
+being the base's). Its sign-off, flat timing and scan shift had not ended
+when this was written.
 
 Views
 -----

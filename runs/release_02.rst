@@ -71,11 +71,14 @@ Stages
      - 267 east pins at 387.288 um, 29 cells moved in; tree setup +6.3 ps at SS, hold +9.1 ps at FF
    * - narrow: route
      - 2,671 s
-     - 111 overflows; routed -785.7 ps at SS (TNS -450.4 ns), hold -26.3 ps at FF, 61 router markers; its ECO stage was still running when the session ended
+     - 111 overflows; routed -785.7 ps at SS (TNS -450.4 ns), hold -26.3 ps at FF, 61 router markers
+   * - narrow: ECO and finish
+     - 4,069 s and 83 s
+     - hold -26.3 to +2.9 ps at FF, setup -785.7 to -1,094.6 ps at SS, 663 cells added, 24 markers in the ECO router's report
 
 The base tile's picture, drawn from its final database after the ECO, is
 runs/release_02.png, and the narrow revision's, after its route stage and
-before its ECO, runs/release_02_narrow.png. The sign-off run's own checker finds no router marker,
+drawn from its final database, runs/release_02_narrow.png. The sign-off run's own checker finds no router marker,
 short or open in the final base tile, against the 1,505 markers that the
 ECO's router wrote in its report (723 shorts, 399 end-of-line keep-outs, 206
 spacing); the difference was not traced.
@@ -102,8 +105,10 @@ Sign-off
      - pass
    * - flat-timing
      - FAIL, 76 passed and 8 failed
-   * - narrow-build and every narrow step
-     - not reached (What was not run)
+   * - narrow-build, narrow-pins, narrow-floorplan
+     - pass (1,505 signal pins, none moved but the 267 east pins)
+   * - ``gemv_tile_narrow``, narrow-flat-timing, narrow-scan
+     - not ended when this record was written
 
 ``signoff run --release`` and then ``--record``, each with its own folder,
 on the partitions::
@@ -224,11 +229,11 @@ test in this run and are not analysed here.
 What was not run
 ----------------
 
-- The narrow revision: its build reached the route stage, and its ECO,
-  finish, sign-off run, ``--release`` run, pin comparison, flat timing, scan
-  shift, floorplan check and views did not run before the session ended.
-- ``make views`` for the narrow revision; the base's views came from
-  ``make signoff``.
+- The narrow revision's sign-off run, its ``--release`` run, its flat
+  timing (with and without ``--views``) and its scan shift were running
+  when this record was written, at the end of the session.
+- ``make views`` ran once the narrow build stood (215 s) and wrote the
+  narrow revision's views; the base's had come from ``make signoff``.
 - ``--record`` on the tile, which fails ``--release``.
 - No layout stage was run twice, and nothing was changed by hand in the
   build folder.

@@ -110,3 +110,5 @@ release_02,gemv_front,signoff,2.3,0.0,6.7,0,0,4182.4,34036,"make signoff from a 
 release_02,gemv_tile,route,-702.3,-431861.8,-32.9,119,92,,42522,"route stage of the release run on the slice of release_02: 119 global-route overflows at the north-west corner and the middle channel's west end (bound raised to 150)"
 release_02,gemv_tile,eco,-1018.2,-225072.9,-2.4,,1505,,,"tile ECO: 3,636 nets changed, 2,485 rerouted round the congestion; the ECO router reported 1,505 markers, sign-off's checker none"
 release_02,gemv_tile,signoff,-1018.2,,-2.4,,0,5798.0,25455,"SIGNOFF FAIL: 22 passed; routing, drc and lvs fail only on stale pending rows; slack, clocks, electrical and record open; flat insertion 628.8 ps and skew 119.7 ps at SS"
+release_02,gemv_tile_narrow,route,-785.7,-450408.6,-26.3,111,61,,42086,"make narrow inside make signoff, from release_02's base placement; 111 global-route overflows"
+release_02,gemv_tile_narrow,eco,-1094.6,-354776.0,2.9,,24,,,"narrow ECO: 663 cells added; pins (1,505) and floorplan checks pass; sign-off not ended when recorded"

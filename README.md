@@ -12,8 +12,7 @@ tile is narrowed at its east edge, from the same netlists.
 ![routed tile](runs/release_02.png)
 
 *The base tile of release 1.0 after its ECO, as finished in the release run
-release_02. The narrow revision after its route stage is in
-runs/release_02_narrow.png.*
+release_02. The narrow revision is in runs/release_02_narrow.png.*
 
 Release 1.0 is commit 9480a80, whose `make signoff` from a clean checkout is
 the release run release_02 (runs/release_02.rst). Every figure below comes
@@ -23,8 +22,9 @@ revision of the tile is signed off. The base tile passes 22 of sign-off's
 checks, routing, drc and lvs among them, and misses setup at SS by 1,018.2 ps,
 hold at FF by 2.4 ps on one scan link, a clock slew at TT and the slew limit on
 42 pins, with flat insertion delay and skew over their limits at SS. The
-narrow revision was routed in the release run, which ended before its ECO,
-finish and sign-off (runs/release_02.rst). Every miss is a row of
+narrow revision was built to GDS in the release run (setup -1,094.6 ps at SS
+and hold +2.9 ps at FF after its ECO, pins and floorplan checks passed), and
+its sign-off run had not ended when this was written (runs/release_02.rst). Every miss is a row of
 `signoff/pending` with its figure and cause.
 
 ## Rows per slice
@@ -44,9 +44,9 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (27 checks each, again with `--release`); base tile not signed off: 22 checks pass, routing, drc and lvs among them, slack, clocks, electrical and record open; narrow not signed off: not run, since its build was in the ECO stage when the release session ended | release_02 |
-| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -1,018.2 ps (TT -743.2, FF -572.9; 1,067 endpoints), narrow -785.7 ps after its route stage, before its ECO (not signed off) | release_02 |
-| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps, base tile -2.4 ps (one scan link), narrow -26.3 ps after its route stage, before its ECO; flat -8.5 ps (base) | release_02 |
+| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (27 checks each, again with `--release`); base tile not signed off: 22 checks pass, routing, drc and lvs among them, slack, clocks, electrical and record open; narrow not signed off: its run had not ended when this was written | release_02 |
+| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -1,018.2 ps (TT -743.2, FF -572.9; 1,067 endpoints), narrow -1,094.6 ps after its ECO (flow's extraction; no sign-off figure) | release_02 |
+| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps, base tile -2.4 ps (one scan link), narrow +2.9 ps after its ECO (flow's extraction); flat -8.5 ps (base) | release_02 |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, release_02 |
 | Bench on RTL | every run passes | 12 of 12 at every level; `+test=rows` at 12 and 16 rows in CI | release_02 |
 | Gate-level bench | every run passes | 24 of 24 items on every level (synthesized and final netlists) | release_02 |
@@ -64,8 +64,8 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | DRC, LVS | clean | clean on the slice, the front end and the base tile; the narrow revision was not checked | release_02 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 with the partitions' netlists, narrow not run in release_02 | release_02 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from the base's placement; routed by make in release_02 with 111 global-route overflows, -785.7 ps at SS and hold -26.3 ps at FF before its ECO; its ECO, finish, sign-off and pin comparison did not run | release_02 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | base revision: every level written by `make signoff` (views-base); the tile's clock tree paths agree with flat timing within 2.3 ps at SS, TT and FF (`tests/flat_timing.sh --views`); one extraction serves all three corners. Narrow revision: not written, since its build did not finish | release_02 |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from the base's placement; built by make in release_02 from the base's placement (111 global-route overflows, ECO 24 router markers); pins pass (1,505 signal pins, none moved but the east pins), floorplan check passes; sign-off run not ended | release_02 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | every level of both revisions written by `make signoff` and `make views`; the base tile's clock tree paths agree with flat timing within 2.3 ps at SS, TT and FF (`tests/flat_timing.sh --views`), the narrow's not yet held to it; one extraction serves all three corners | release_02 |
 | Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 196.0 mW (estimates, typical-only SRAM views) | release_02 |
 
 ## Using it
@@ -134,9 +134,10 @@ Open (each miss is a row of `signoff/pending`):
   slew at TT on one pin, and the slew and load limits on 42 and 4 pins, each
   on nets that the ECO rerouted.
 - Flat insertion delay (628.8 ps) and skew (119.7 ps) at SS.
-- The narrow revision: release_02 routed it but ended before its ECO,
-  finish, sign-off, flat timing, scan shift, floorplan check and views. Its
-  rows in `signoff/pending` keep the figures of narrow_07.
+- The narrow revision: release_02 built it to GDS and wrote its views, and
+  its pins and floorplan checks pass, but its sign-off, `--release` and
+  flat timing had not ended when this was written. Its rows in
+  `signoff/pending` keep the figures of narrow_07.
 - Tile-level `signoff run --release` fails, as every open item fails it.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst.
