@@ -391,8 +391,8 @@ The narrow revision's views are written to ``build/views/narrow/gemv_tile/``
 in the same form as the base's. ``tools/compare_pins.py`` found its 1,505
 signal pins where the base has them, but the 267 east pins, which moved with
 the edge, and the floorplan check passes on it (aspect 1.504, the target
-being the base's). Its sign-off, flat timing and scan shift had not ended
-when this was written.
+being the base's). Scan shift passes on its 12 chains. Its sign-off and flat
+timing had not ended when this was written.
 
 Views
 -----

@@ -105,9 +105,9 @@ Sign-off
      - pass
    * - flat-timing
      - FAIL, 76 passed and 8 failed
-   * - narrow-build, narrow-pins, narrow-floorplan
-     - pass (1,505 signal pins, none moved but the 267 east pins)
-   * - ``gemv_tile_narrow``, narrow-flat-timing, narrow-scan
+   * - narrow-build, narrow-pins, narrow-floorplan, narrow-scan
+     - pass (1,505 signal pins, none moved but the 267 east pins; 12 chains)
+   * - ``gemv_tile_narrow``, narrow-flat-timing
      - not ended when this record was written
 
 ``signoff run --release`` and then ``--record``, each with its own folder,
@@ -229,8 +229,8 @@ test in this run and are not analysed here.
 What was not run
 ----------------
 
-- The narrow revision's sign-off run, its ``--release`` run, its flat
-  timing (with and without ``--views``) and its scan shift were running
+- The narrow revision's sign-off run, its ``--release`` run and its flat
+  timing (with and without ``--views``) were running
   when this record was written, at the end of the session.
 - ``make views`` ran once the narrow build stood (215 s) and wrote the
   narrow revision's views; the base's had come from ``make signoff``.

@@ -62,7 +62,7 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Skew, flat | 100 ps at most | base 119.7 ps at SS (a miss), 76.9 ps at FF; narrow not measured in release_02 | release_02 (tests/flat_timing.sh) |
 | Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 1.014%; summed VDD 1.540%, VSS 1.747% | release_02 (tests/ir_sum.py) |
 | DRC, LVS | clean | clean on the slice, the front end and the base tile; the narrow revision was not checked | release_02 |
-| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 with the partitions' netlists, narrow not run in release_02 | release_02 (tests/scan/run.py) |
+| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | release_02 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
 | Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from the base's placement; built by make in release_02 from the base's placement (111 global-route overflows, ECO 24 router markers); pins pass (1,505 signal pins, none moved but the east pins), floorplan check passes; sign-off run not ended | release_02 |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | every level of both revisions written by `make signoff` and `make views`; the base tile's clock tree paths agree with flat timing within 2.3 ps at SS, TT and FF (`tests/flat_timing.sh --views`), the narrow's not yet held to it; one extraction serves all three corners | release_02 |
