@@ -112,3 +112,4 @@ release_02,gemv_tile,eco,-1018.2,-225072.9,-2.4,,1505,,,"tile ECO: 3,636 nets ch
 release_02,gemv_tile,signoff,-1018.2,,-2.4,,0,5798.0,25455,"SIGNOFF FAIL: 22 passed; routing, drc and lvs fail only on stale pending rows; slack, clocks, electrical and record open; flat insertion 628.8 ps and skew 119.7 ps at SS"
 release_02,gemv_tile_narrow,route,-785.7,-450408.6,-26.3,111,61,,42086,"make narrow inside make signoff, from release_02's base placement; 111 global-route overflows"
 release_02,gemv_tile_narrow,eco,-1094.6,-354776.0,2.9,,24,,,"narrow ECO: 663 cells added; pins (1,505) and floorplan checks pass; sign-off not ended when recorded"
+release_02,gemv_tile_narrow,signoff,-1094.6,,,,24,,25455,"SIGNOFF FAIL: 23 passed; drc and lvs fail on 24 router markers at u_slice0's west edge; routing, slack, clocks, electrical and record open"

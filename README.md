@@ -22,9 +22,9 @@ revision of the tile is signed off. The base tile passes 22 of sign-off's
 checks, routing, drc and lvs among them, and misses setup at SS by 1,018.2 ps,
 hold at FF by 2.4 ps on one scan link, a clock slew at TT and the slew limit on
 42 pins, with flat insertion delay and skew over their limits at SS. The
-narrow revision was built to GDS in the release run (setup -1,094.6 ps at SS
-and hold +2.9 ps at FF after its ECO, pins and floorplan checks passed), and
-its sign-off run had not ended when this was written (runs/release_02.rst). Every miss is a row of
+narrow revision passes 23 checks and misses setup at SS by 1,094.6 ps, a
+clock slew at TT and 4 pin slews, and its 24 router markers at `u_slice0`'s
+west edge fail drc and lvs (runs/release_02.rst). Every miss is a row of
 `signoff/pending` with its figure and cause.
 
 ## Rows per slice
@@ -44,9 +44,9 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (27 checks each, again with `--release`); base tile not signed off: 22 checks pass, routing, drc and lvs among them, slack, clocks, electrical and record open; narrow not signed off: its run had not ended when this was written | release_02 |
-| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -1,018.2 ps (TT -743.2, FF -572.9; 1,067 endpoints), narrow -1,094.6 ps after its ECO (flow's extraction; no sign-off figure) | release_02 |
-| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps, base tile -2.4 ps (one scan link), narrow +2.9 ps after its ECO (flow's extraction); flat -8.5 ps (base) | release_02 |
+| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (27 checks each, again with `--release`); base tile not signed off: 22 checks pass, routing, drc and lvs among them, slack, clocks, electrical and record open; narrow not signed off: 23 pass, drc and lvs fail, routing, slack, clocks, electrical and record open | release_02 |
+| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -1,018.2 ps (TT -743.2, FF -572.9; 1,067 endpoints), narrow -1,094.6 ps (TT -825.8, FF -663.0) | release_02 |
+| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps, base tile -2.4 ps (one scan link), narrow passes; flat -8.5 ps (base) | release_02 |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, release_02 |
 | Bench on RTL | every run passes | 12 of 12 at every level; `+test=rows` at 12 and 16 rows in CI | release_02 |
 | Gate-level bench | every run passes | 24 of 24 items on every level (synthesized and final netlists) | release_02 |
@@ -61,10 +61,10 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Insertion delay, flat | 595 ps at most | base 628.8 ps at SS (a miss; 405.9 ps at FF), narrow not measured in release_02 | release_02 (tests/flat_timing.sh) |
 | Skew, flat | 100 ps at most | base 119.7 ps at SS (a miss), 76.9 ps at FF; narrow not measured in release_02 | release_02 (tests/flat_timing.sh) |
 | Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 1.014%; summed VDD 1.540%, VSS 1.747% | release_02 (tests/ir_sum.py) |
-| DRC, LVS | clean | clean on the slice, the front end and the base tile; the narrow revision was not checked | release_02 |
+| DRC, LVS | clean | clean on the slice, the front end and the base tile; narrow: 24 router markers at `u_slice0`'s west edge, 16 M6.AUX.3 and one short fail drc and lvs | release_02 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | release_02 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from the base's placement; built by make in release_02 from the base's placement (111 global-route overflows, ECO 24 router markers); pins pass (1,505 signal pins, none moved but the east pins), floorplan check passes; sign-off run not ended | release_02 |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from the base's placement; built by make in release_02 from the base's placement (111 global-route overflows, ECO 24 router markers); pins pass (1,505 signal pins, none moved but the east pins), floorplan check passes; sign-off as above | release_02 |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | every level of both revisions written by `make signoff` and `make views`; the base tile's clock tree paths agree with flat timing within 2.3 ps at SS, TT and FF (`tests/flat_timing.sh --views`), the narrow's not yet held to it; one extraction serves all three corners | release_02 |
 | Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 196.0 mW (estimates, typical-only SRAM views) | release_02 |
 
@@ -135,9 +135,10 @@ Open (each miss is a row of `signoff/pending`):
   on nets that the ECO rerouted.
 - Flat insertion delay (628.8 ps) and skew (119.7 ps) at SS.
 - The narrow revision: release_02 built it to GDS and wrote its views, and
-  its pins and floorplan checks pass, but its sign-off, `--release` and
-  flat timing had not ended when this was written. Its rows in
-  `signoff/pending` keep the figures of narrow_07.
+  its pins, floorplan and scan checks pass. Its sign-off misses setup
+  (-1,094.6 ps at SS), drc and lvs (24 router markers at `u_slice0`'s west
+  edge), a clock slew and 4 pin slews, each a row of `signoff/pending`; its
+  `--release` run and flat timing had not ended when this was written.
 - Tile-level `signoff run --release` fails, as every open item fails it.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst.
