@@ -58,8 +58,8 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Channels between partitions | 12 um at most | 12 um | release_02 (floorplan check) |
 | SLVT share per level | 35% at most | 0% at every level (final databases) | release_02 (tests/slvt_share.py) |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,305 / 34,036 / 25,455 synthesized | release_02 |
-| Insertion delay, flat | 595 ps at most | base 628.8 ps at SS (a miss; 405.9 ps at FF), narrow not measured in release_02 | release_02 (tests/flat_timing.sh) |
-| Skew, flat | 100 ps at most | base 119.7 ps at SS (a miss), 76.9 ps at FF; narrow not measured in release_02 | release_02 (tests/flat_timing.sh) |
+| Insertion delay, flat | 595 ps at most | base 628.8 ps at SS (a miss; 405.9 ps at FF), narrow 625.7 ps at SS (a miss; 399.8 ps at FF) | release_02 (tests/flat_timing.sh) |
+| Skew, flat | 100 ps at most | base 119.7 ps at SS (a miss), 76.9 ps at FF; narrow 112.6 ps at SS (a miss), 75.0 ps at FF | release_02 (tests/flat_timing.sh) |
 | Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 1.014%; summed VDD 1.540%, VSS 1.747% | release_02 (tests/ir_sum.py) |
 | DRC, LVS | clean | clean on the slice, the front end and the base tile; narrow: 24 router markers at `u_slice0`'s west edge, 16 M6.AUX.3 and one short fail drc and lvs | release_02 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | release_02 (tests/scan/run.py) |
@@ -138,7 +138,8 @@ Open (each miss is a row of `signoff/pending`):
   its pins, floorplan and scan checks pass. Its sign-off misses setup
   (-1,094.6 ps at SS), drc and lvs (24 router markers at `u_slice0`'s west
   edge), a clock slew and 4 pin slews, each a row of `signoff/pending`; its
-  `--release` run and flat timing had not ended when this was written.
+  flat insertion delay and skew at SS are 625.7 and 112.6 ps, and its
+  `--release` run had not ended when this was written.
 - Tile-level `signoff run --release` fails, as every open item fails it.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst.
