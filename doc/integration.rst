@@ -15,7 +15,8 @@ at commit 9480a80 (release 1.0), and from its ``make views``. The partitions
 are signed off. Neither revision of the tile is. The base misses setup at SS
 by 1,018.2 ps, hold at FF by 2.4 ps on one scan link, a clock pin slew at TT
 and the slew limit on 42 pins, and flat insertion delay and skew at SS. The
-narrow revision's sign-off had not ended when this was written (Revisions).
+narrow revision misses setup at SS by 1,094.6 ps, and 24 router markers at
+``u_slice0``'s west edge fail its drc and lvs (Revisions).
 The figures are the base's unless a row names the narrow revision.
 
 Pins
@@ -372,13 +373,13 @@ Revisions
      - the same order, heights and layer, at the new east edge
    * - Runs
      - release_02: route, ECO, finish, sign-off, views
-     - release_02: route, ECO, finish, views; sign-off not ended
+     - release_02: route, ECO, finish, sign-off, views
    * - Setup at SS, hold at FF
      - -1,018.2 ps, -2.4 ps (1 endpoint) at sign-off
-     - -1,094.6 ps, +2.9 ps after the ECO, on the flow's extraction
+     - -1,094.6 ps, hold passes, at sign-off
    * - Pins over the slew limit at SS
      - 42 at sign-off
-     - not measured
+     - 4 at sign-off
    * - ECO stage
      - flow/eco.tcl with flow/gemv_tile/eco_steps.tcl
      - eco/narrow_eco.tcl: the same, with a buffer for each net over the
@@ -391,8 +392,9 @@ The narrow revision's views are written to ``build/views/narrow/gemv_tile/``
 in the same form as the base's. ``tools/compare_pins.py`` found its 1,505
 signal pins where the base has them, but the 267 east pins, which moved with
 the edge, and the floorplan check passes on it (aspect 1.504, the target
-being the base's). Scan shift passes on its 12 chains. Its sign-off and flat
-timing had not ended when this was written.
+being the base's). Scan shift passes on its 12 chains. Flat timing gives it
+625.7 ps of insertion delay and 112.6 ps of skew at SS, and 399.8 and 75.0 ps
+at FF.
 
 Views
 -----

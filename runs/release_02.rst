@@ -107,8 +107,17 @@ Sign-off
      - FAIL, 76 passed and 8 failed
    * - narrow-build, narrow-pins, narrow-floorplan, narrow-scan
      - pass (1,505 signal pins, none moved but the 267 east pins; 12 chains)
-   * - ``gemv_tile_narrow``, narrow-flat-timing
-     - not ended when this record was written
+   * - ``gemv_tile_narrow`` (about 20 minutes)
+     - SIGNOFF FAIL: 23 passed; failed drc and lvs; open routing, slack,
+       clocks, electrical and record (the rows of narrow_07, re-keyed). The
+       router's 24 markers at ``u_slice0``'s west edge (x 12 to 15 um, y 208
+       to 236 um) give 10 shorts, 16 'M6 may not bend' and one LVS short;
+       setup -1,094.6 ps at SS (1,020 endpoints); clock slew 62.8 ps at TT;
+       4 slews at SS up to 1.608 ns
+   * - narrow-flat-timing
+     - FAIL, 76 passed and 8 failed: setup -1,094.6 ps at SS, insertion
+       625.7 ps and skew 112.6 ps at SS, hold -0.4 ps at FF at
+       ``head_valid_reg/D``
 
 ``signoff run --release`` and then ``--record``, each with its own folder,
 on the partitions::
@@ -229,8 +238,8 @@ test in this run and are not analysed here.
 What was not run
 ----------------
 
-- The narrow revision's sign-off run, its ``--release`` run and its flat
-  timing (with and without ``--views``) were running
+- The narrow revision's ``--release`` run and its flat timing with
+  ``--views`` were running
   when this record was written, at the end of the session.
 - ``make views`` ran once the narrow build stood (215 s) and wrote the
   narrow revision's views; the base's had come from ``make signoff``.
