@@ -408,8 +408,8 @@ on *n* edges resets the tile on *n* edges. ``reg_rst_n`` acts in the same way on
 ``reg_clk``, with ``reg_ack`` low from edge E + 3. The register port also ignores
 ``reg_req`` while ``reg_rst_n`` passes its synchronizer and after the reset,
 so that an access begun just before the reset is cleared before a new one is
-taken. It samples ``reg_req`` again first on ``reg_clk`` edge R + 6, so a
-request held through the reset is acknowledged on edge R + 9.
+taken. It samples ``reg_req`` again first on ``reg_clk`` edge R + 6, so at the rated
+clocks a request held through the reset is acknowledged on edge R + 9.
 
 Scan
 ----
