@@ -6,7 +6,7 @@ partition_chains = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/scan_chains.txt)
 partition_gds = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 cts_inputs = $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.sdc $(CONSTRAINTS)/$(1).sdc \
   flow/cts.tcl flow/scan_stitch.tcl $(wildcard flow/$(1)/cts_steps.tcl flow/$(1)/gate_guard.tcl) $(call level_inputs,$(1)) $(if $(filter $(TOP),$(1)),$(partition_chains))
-route_inputs = $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/5_cts.sdc $(CONSTRAINTS)/$(1).sdc flow/route.tcl $(wildcard flow/$(1)/route_steps.tcl) \
+route_inputs = $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/5_cts.sdc $(CONSTRAINTS)/$(1).sdc flow/route.tcl $(wildcard flow/$(1)/route_steps.tcl flow/$(1)/gate_guard.tcl) \
   $(call level_inputs,$(1))
 eco_inputs = $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.sdc $(BUILD)/$(1)/6_route.spef \
   $(CONSTRAINTS)/$(1).sdc flow/eco.tcl $(wildcard flow/$(1)/eco_*.tcl flow/$(1)/gate_guard.tcl) $(call level_inputs,$(1))

@@ -26,10 +26,10 @@ narrow_cts_inputs = $(NARROW_TILE)/4_place.odb $(NARROW_TILE)/4_place.sdc $(CONS
   eco/narrow_cts.tcl flow/cts.tcl flow/$(TOP)/cts_steps.tcl flow/$(TOP)/gate_guard.tcl flow/$(TOP)/crossings.tcl $(narrow_level)
 narrow_cts_base = $(abstract_views)
 narrow_grt_inputs = $(NARROW_TILE)/5_cts.odb $(NARROW_TILE)/5_cts.sdc $(CONSTRAINTS)/$(TOP).sdc \
-  eco/narrow_grt.tcl eco/strip_use.tcl flow/route.tcl flow/$(TOP)/route_steps.tcl $(narrow_level)
+  eco/narrow_grt.tcl eco/strip_use.tcl flow/route.tcl flow/$(TOP)/route_steps.tcl flow/$(TOP)/gate_guard.tcl $(narrow_level)
 narrow_grt_base = $(abstract_views)
 narrow_route_inputs = $(NARROW_TILE)/5_cts.odb $(NARROW_TILE)/5_cts.sdc $(CONSTRAINTS)/$(TOP).sdc \
-  flow/route.tcl flow/$(TOP)/route_steps.tcl $(narrow_level)
+  flow/route.tcl flow/$(TOP)/route_steps.tcl flow/$(TOP)/gate_guard.tcl $(narrow_level)
 narrow_route_base = $(abstract_views)
 narrow_eco_inputs = $(NARROW_TILE)/6_route.odb $(NARROW_TILE)/6_route.sdc $(NARROW_TILE)/6_route.spef \
   $(CONSTRAINTS)/$(TOP).sdc eco/narrow_eco.tcl flow/eco.tcl $(wildcard flow/$(TOP)/eco_*.tcl) flow/$(TOP)/gate_guard.tcl $(narrow_level)

@@ -90,9 +90,10 @@ set place_repair_options {-max_wire_length 120 -slew_margin 20 -cap_margin 10}
 set repair_limits {-max_iterations 2000}
 
 # route
-# The tile takes its own repairs on global routes (route_steps.tcl), without
-# hold repair, and is routed with its tree's known misses, so that it reaches
-# extraction, GDS and sign-off. Every miss is read there.
+# The tile takes its own repairs on global routes (route_steps.tcl): slews,
+# setup and hold, also on a route with overflows, which the flow's own repair
+# skips. It is routed with what they leave, so that it reaches extraction, GDS
+# and sign-off. Every miss is read there.
 set route_grt_repair 0
 set route_setup_floor -1000.0
 set route_hold_floor -1000.0

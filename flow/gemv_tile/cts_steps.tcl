@@ -357,7 +357,14 @@ proc tree_after {} {
 # placed buffers along the strips and channels. Each stop of the spine drives a
 # tap buffer, delayed to the latest stop, and the tree builder makes a local
 # tree below each tap and each clock gate only.
-set spine_spacing 120.0
+# The stops stand 60 um apart, as the partitions' trunk buffers do. At 120 um,
+# the routed net of the second south stop, which also feeds the west channel's
+# line 120 um up, ran in jogs between M4 and M5 with some 40 vias through the
+# crowded south strip, and its stage took 99.4 ps at SS against 59.1 ps at the
+# tree stage: the result FIFO's registers on that stop came 42 ps later on the
+# routed tile than the tree stage had set them, and the flat insertion delay
+# read 625.7 ps (route_tile_14).
+set spine_spacing 60.0
 
 proc spine_line {prefix input points} {
   global spine_spacing spine_stops

@@ -272,19 +272,50 @@ proc global_route {args} {
   }
 }
 
+# keep-out at the north-west corner
+# Hold buffers that the ECO put against u_slice0's halo just below the corner
+# sent their nets across the partition's edge into the north strip, where the
+# router left 31 markers (route_tile_14). New and resized cells are kept out
+# of a band along the top 40 um of its west edge and the first 26 um of its
+# north edge while they are legalised.
+set eco_keepout 2.4
+proc eco_keepout_blockages {} {
+  global block dbu eco_keepout macro_halo
+  set band [expr {round($eco_keepout * $dbu)}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set slice [$block findInst u_slice0]
+  if {$slice eq "NULL"} {
+    utl::error FLW 106 "eco: no u_slice0 for the keep-out bands"
+  }
+  set box [$slice getBBox]
+  set right [expr {[$box xMin] - $halo}]
+  set left [expr {$right - $band}]
+  set top [expr {[$box yMax] + $halo}]
+  set blockages [list \
+    [odb::dbBlockage_create $block $left [expr {[$box yMax] - round(40.0 * $dbu)}] $right $top] \
+    [odb::dbBlockage_create $block $left $top [expr {[$box xMin] + round(26.0 * $dbu)}] [expr {$top + $band}]]]
+  utl::info FLW 105 "eco: keep-out bands at the north-west corner while the ECO's cells are legalised"
+  return $blockages
+}
+
 # The hold step runs once, after the repairs and ahead of their legalisation.
 # The ECO locks every placed cell ahead of its repairs, the slew step's too,
 # so those are freed here to be legalised with the rest.
 set eco_slew_cells {}
 rename detailed_placement detailed_placement_tile
 proc detailed_placement {args} {
+  set blockages {}
   if {![info exists ::eco_hold_done]} {
     set ::eco_hold_done 1
     eco_hold_cells
     foreach inst $::eco_slew_cells {
       $inst setPlacementStatus PLACED
     }
+    set blockages [eco_keepout_blockages]
   }
   uplevel 1 [list detailed_placement_tile {*}$args]
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 

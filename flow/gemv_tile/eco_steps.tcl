@@ -10,24 +10,35 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/gate_guard.tcl
 # hold and slews on the extracted layout, which also sends the markers' nets
 # back to the router. The repairs build from global routes, so every net is
 # routed globally first.
-# Setup stayed out of the ECO while the tile missed it by 200 ps and more
-# across the tile, which only placement and the pipeline could mend. With the
-# release stage, the registered release decisions and the anchors, the tree
-# stage left single paths of up to 95.3 ps (fwd_ready through a hold buffer
-# into the forward skid's gate enables, route_tile_12), which the ECO's
-# setup repair takes on as well.
+# Setup is repaired on global routes in the route stage (route_steps.tcl),
+# not here. The ECO's setup repair resized some 900 routed cells and sent
+# 1,500 to 2,500 nets back to the router, which routed them round the crowded
+# junctions: setup went from -351.0 to -967.2 ps at SS on route_tile_15 and
+# from -702.3 to -1,018.2 ps in release_02.
 set eco_repair 1
-set eco_setup_repair 1
+set eco_setup_repair 0
 set eco_design_repair 1
 set eco_global_route 1
 set eco_limits {-max_iterations 1000}
 
+# electrical repair margins
+# The repair builds on global routes, which read a routed net shorter than its
+# wires, so it takes the route stage's margins. Without them a test enable
+# buffered by the ECO 204 um from its pin read 327.2 ps at SS (route_tile_14).
+rename ::repair_design ::repair_design_plain
+proc ::repair_design {args} {
+  if {"-slew_margin" ni $args} {
+    lappend args -slew_margin 20 -cap_margin 10
+  }
+  uplevel 1 [list ::repair_design_plain {*}$args]
+}
+
 # router threads
-# As in the route stage, the router runs at 12 threads whatever THREADS says,
+# As in the route stage, the router runs at 7 threads whatever THREADS says,
 # so that its rounds repeat at one count.
 rename ::detailed_route ::detailed_route_at_threads
 proc ::detailed_route {args} {
-  set_thread_count 12
+  set_thread_count 7
   ::detailed_route_at_threads {*}$args
 }
 

@@ -430,6 +430,46 @@ proc beat_port {bit rows} {
   return "w_scale\[[expr {$scale * $slice + $offset - $data}]\]"
 }
 
+# the release decision's registers: u_release's own, the registered outputs
+# that synthesis names after the port (pending_builds), the weight skid's
+# head state and ready, the label queue's count, and the region reset copies
+# of the four release stages and of the weight skid
+proc release_cluster {block} {
+  set members {}
+  set kinds [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match *_reg $name]} {
+      continue
+    }
+    set kind ""
+    if {[string match u_release.* $name]} {
+      set kind release
+    } elseif {[regexp {^pending_builds\[[0-9]+\]_reg$} $name]} {
+      set kind pending
+    } elseif {$name in {head_valid_reg head_spare_full_reg w_ready_reg}} {
+      set kind skid
+    } elseif {[regexp {^u_label\.count\[[0-9]+\]_reg$} $name]} {
+      set kind count
+    } elseif {[regexp {^u_reset\.region_q\[([0-9]+)\]_reg$} $name -> region] && $region in {0 3 6 9 12}} {
+      set kind region
+    }
+    if {$kind ne ""} {
+      lappend members $inst
+      dict incr kinds $kind
+    }
+  }
+  foreach {kind expected} {pending 2 skid 3 count 2 region 5} {
+    if {![dict exists $kinds $kind] || [dict get $kinds $kind] != $expected} {
+      utl::error FLW 104 "release anchors: [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}] $kind registers, not $expected"
+    }
+  }
+  if {![dict exists $kinds release]} {
+    utl::error FLW 108 "release anchors: no registers of u_release"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+}
+
 proc anchor_strips {} {
   global west_strip south_strip north_strip slice_height channel_width die_height
   set block [ord::get_db_block]
@@ -474,23 +514,31 @@ proc anchor_strips {} {
   set anchors $placed
 
   # release logic at the west end of the middle channel, beside the control pins
+  # Every register that the release decision reads stands here, five to a
+  # row, so that the decision logic and the gate enables start beside the west
+  # strip. With the label count by the front end, the logic stood at x 72 to
+  # 101 um in the channel, and the global route took its nets round the
+  # channel's crowded west end (-802.1 ps routed, route_tile_14).
   global west_x south_y
   set index 0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string match u_release.* $name] && [string match *_reg $name]} {
-      lappend anchors [list $inst [expr {$west_x + 1.0 + 1.4 * ($index % 4)}] \
-        [expr {$south_y + $slice_height + 1.0 + 0.54 * ($index / 4)}]]
-      incr index
-    }
+  foreach inst [release_cluster $block] {
+    lappend anchors [list $inst [expr {$west_x + 1.0 + 1.4 * ($index % 5)}] \
+      [expr {$south_y + $slice_height + 1.0 + 0.54 * ($index / 5)}]]
+    incr index
   }
-  dict set counts u_release $index
+  set top [expr {$south_y + $slice_height + 1.0 + 0.54 * (($index - 1) / 5)}]
+  if {$top > $south_y + $slice_height + $channel_width - 1.0} {
+    utl::error FLW 107 [format "release anchors: %d registers reach y %.1f um, into u_slice0's halo" $index $top]
+  }
+  dict set counts release $index
 
-  # near stages of the east slices' strips, halfway along the north and south strips
+  # near stages of the east slices' strips, at the west end of the north and south strips
   # The south one stands west of the channel's foot, where the spine, the
   # partitions' trunk and the adder tree's west operands meet: at x 100 um it
-  # left 2,032 overflows on the tile's global route.
-  foreach slice {1 3} x0 {14.0 14.0} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
+  # left 2,032 overflows on the tile's global route. The north one starts at
+  # x 40 um, so that the north-west corner is left to the bits turning into
+  # the strip.
+  foreach slice {1 3} x0 {40.0 14.0} y [list [expr {$die_height - $north_strip + 2.0}] 2.0] {
     set index 0
     foreach inst [$block getInsts] {
       set name [string map {\\ {}} [$inst getName]]
@@ -520,9 +568,6 @@ proc anchor_strips {} {
   set expected [dict create 0 [expr {2 * $field + 10}] 1 [expr {2 * $field + 10}] \
     2 [expr {4 * ($field + 1)}] near1 [expr {$field + 2}] near3 [expr {$field + 2}] \
     far1 [expr {$field + 2}] far3 [expr {$field + 2}]]
-  if {[dict get $counts u_release] == 0} {
-    utl::error FLW 98 "strip anchors: no registers of u_release"
-  }
   dict for {key count} $expected {
     if {![dict exists $counts $key] || [dict get $counts $key] != $count} {
       utl::error FLW 98 "strip anchors: [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] $key registers, not $count"

@@ -11,24 +11,43 @@ set route_layer_adjustments {M2 0.35 M3 0.25 M4-M7 0.15}
 # overflow bound
 # What those 74 left lay in one place, where the activation bus to the front
 # end's west pins leaves the middle channel beside the adder tree's logic.
-# The detailed router is given up to 150 such overflows to resolve; whatever it
-# leaves is read in its markers and at sign-off. On the slice of
-# route_slice_08 the tile's global route gives 119, at the north-west corner
-# and where the west strip meets the middle channel.
-set route_overflow_limit 150
+# The detailed router is given up to 100 such overflows to resolve; whatever it
+# leaves is read in its markers and at sign-off. With the release decision's
+# registers together at the middle channel's west end and spine stops every
+# 60 um (place_steps.tcl, cts_steps.tcl), the global route left 0 overflows
+# on the base and 3 on the narrow revision (route_tile_15).
+set route_overflow_limit 100
 
 # repairs on global routes
 # Global routes take the top's nets round the partitions and through the
 # channels, and read slews of up to 2.3 ns on nets that placement had short.
-# Slews and loads are repaired on them. Timing repair is left out: hold repair
-# ran 450 iterations without moving its worst path, which the clock tree's own
-# detours set, and setup repair held at -620 ps on the weight stream into
-# u_slice1 for 300 iterations past its bound.
-# The incremental route after the repair keeps the first route's overflows,
-# which the router is given, so it is allowed congestion as that one was.
+# Slews and loads are repaired on them with margins. Setup and hold are
+# repaired here too, so that the detailed router routes the repaired netlist
+# once: an ECO's setup repair on the routed tile rerouted 2,485 nets round the
+# crowded junctions and took setup from -702.3 to -1,018.2 ps at SS
+# (release_02), whereas repair on these routes took the routed tile to
+# -158.6 ps (route_tile_15). The flow's own repair (route.tcl) runs only on a
+# route without overflows, so the tile takes its own, whatever the overflow.
+# Hold is repaired to a margin of 25 ps: at 15 ps the routed tile still missed
+# by 20.2 ps at FF (route_tile_15), and every hold cell placed here is routed
+# with the rest, whereas the ECO's hold cells are routed on a finished layout.
+# What is left is the ECO's. The clock-gate enable paths are held from hold repair
+# as in the tree stage (gate_guard.tcl).
+source $::env(FLOW_DIR)/$::env(LEVEL)/gate_guard.tcl
+set route_setup_margin 5
+set route_hold_margin 25
 proc route_after_global {} {
   uplevel #0 {
     repair_design -slew_margin 20 -cap_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp -verbose {*}$repair_limits
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 -verbose {*}$repair_limits
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_grt_congestion_repair.rpt
@@ -40,11 +59,12 @@ proc route_after_global {} {
 # The tile is routed with its tree's known misses. At 5 threads the router's
 # first round took 56.5 minutes (signoff_01); at 10 threads a trial from the
 # same global routes took 33 and 47 minutes for its first two rounds, which
-# left 1,066 markers (route_tile_03). The router runs at 12 threads whatever
-# THREADS says, so that its rounds repeat at one count, and stops after seven
-# rounds. What it leaves is read at sign-off.
+# left 1,066 markers (route_tile_03). The router runs at 7 threads whatever
+# THREADS says, so that its rounds repeat at one count and the two revisions
+# route side by side on 15 cores, and stops after seven rounds. What it leaves
+# goes to the ECO's router and is read at sign-off.
 proc detailed_route_before {} {
-  set_thread_count 12
+  set_thread_count 7
   rename ::detailed_route ::detailed_route_unbounded
   proc ::detailed_route {args} {
     ::detailed_route_unbounded {*}$args -droute_end_iter 6
