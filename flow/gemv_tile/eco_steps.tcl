@@ -36,9 +36,21 @@ proc ::repair_design {args} {
 # router threads
 # As in the route stage, the router runs at 7 threads whatever THREADS says,
 # so that its rounds repeat at one count.
+# The ECO routes again in the same session when the router stops on a pin
+# without an access point (DRT-1231, flow/eco.tcl). In release_02 it did so
+# twice, and the third run's report listed 1,505 markers, 723 of them shorts,
+# none of which the written database holds: the router's checker, reading
+# that database afresh, found 630 other markers and no short
+# (tools/router_check.tcl), and sign-off none. A run after such a stop is
+# therefore flagged, and its markers are to be read from the database.
+set eco_router_runs 0
 rename ::detailed_route ::detailed_route_at_threads
 proc ::detailed_route {args} {
   set_thread_count 7
+  incr ::eco_router_runs
+  if {$::eco_router_runs > 1} {
+    utl::warn FLW 109 "eco: router run $::eco_router_runs in this session; its marker report may name wires that the database does not hold, read them with tools/router_check.tcl"
+  }
   ::detailed_route_at_threads {*}$args
 }
 
