@@ -28,14 +28,14 @@ set route_overflow_limit 100
 # (release_02), whereas repair on these routes took the routed tile to
 # -158.6 ps (route_tile_15). The flow's own repair (route.tcl) runs only on a
 # route without overflows, so the tile takes its own, whatever the overflow.
-# Hold is repaired to a margin of 25 ps: at 15 ps the routed tile still missed
-# by 20.2 ps at FF (route_tile_15), and every hold cell placed here is routed
-# with the rest, whereas the ECO's hold cells are routed on a finished layout.
-# What is left is the ECO's. The clock-gate enable paths are held from hold repair
+# Hold is repaired to a margin of 15 ps, as the partitions take it, which took
+# 28 hold buffers on route_tile_15's tree and left the routed tile 20.2 ps
+# short at FF for the ECO. At 25 ps 7,896 endpoints, nearly every register
+# with its scan link, fell under the margin at FF. The clock-gate enable paths are held from hold repair
 # as in the tree stage (gate_guard.tcl).
 source $::env(FLOW_DIR)/$::env(LEVEL)/gate_guard.tcl
 set route_setup_margin 5
-set route_hold_margin 25
+set route_hold_margin 15
 proc route_after_global {} {
   uplevel #0 {
     repair_design -slew_margin 20 -cap_margin 10
