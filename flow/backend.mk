@@ -29,7 +29,7 @@ $(BUILD)/$(1)/6_eco.odb $(BUILD)/$(1)/6_eco.sdc $(BUILD)/$(1)/6_eco.spef &: $(BU
 	$$(call run_stage,$(1),$(OPENROAD) -exit -no_init flow/eco.tcl,6_eco,$(BUILD)/$(1)/6_eco.odb)
 	@# Without repairs the stage copies the route's parasitics, and the copy keeps their date.
 	@touch $(BUILD)/$(1)/6_eco.spef
-	@grep "^eco:" $(BUILD)/$(1)/logs/6_eco.log
+	@grep "^eco:\|^eco patch:" $(BUILD)/$(1)/logs/6_eco.log
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc \
   $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.digest

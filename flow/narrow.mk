@@ -82,7 +82,7 @@ $(NARROW_TILE)/6_route.odb $(NARROW_TILE)/6_route.sdc $(NARROW_TILE)/6_route.spe
 $(NARROW_TILE)/6_eco.odb $(NARROW_TILE)/6_eco.sdc $(NARROW_TILE)/6_eco.spef &: $(NARROW_TILE)/eco.digest
 	$(call narrow_stage,$(OPENROAD) -exit -no_init eco/narrow_eco.tcl,6_eco,$(NARROW_TILE)/6_eco.odb)
 	@touch $(NARROW_TILE)/6_eco.spef
-	@grep "^eco:" $(NARROW_TILE)/logs/6_eco.log
+	@grep "^eco:\|^eco patch:" $(NARROW_TILE)/logs/6_eco.log
 
 $(NARROW_TILE)/final.odb $(NARROW_TILE)/final.def $(NARROW_TILE)/final.v $(NARROW_TILE)/final.sdc \
   $(NARROW_TILE)/final.spef $(NARROW_TILE)/final.gds &: $(NARROW_TILE)/final.digest

@@ -49,8 +49,9 @@ proc place_buffer {master_name name net_name driver loads x y} {
 # pin is over). A net from one side of the front end to the other gets it in
 # the strip that its route passes, at the front end's middle, and it drives the
 # loads on the far side; any other net gets it halfway from its driver to those
-# loads.
-proc eco_slew_buffers {} {
+# loads, a BUFx4f unless the caller names another cell (near_master). The
+# cells and nets take the caller's prefix.
+proc eco_slew_buffers {{near_master BUFx4f_ASAP7_75t_R} {prefix eco_slew}} {
   global block dbu
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -129,12 +130,12 @@ proc eco_slew_buffers {} {
     } else {
       set x [expr {($driver_x + $sum_x / [llength $far] * 2) / 2.0 / $dbu}]
       set y [expr {($driver_y + $sum_y / [llength $far] * 2) / 2.0 / $dbu}]
-      set master BUFx4f_ASAP7_75t_R
+      set master $near_master
     }
-    lappend ::eco_slew_cells [place_buffer $master eco_slew_$index eco_slew_net_$index \
+    lappend ::eco_slew_cells [place_buffer $master ${prefix}_$index ${prefix}_net_$index \
       $driver $far $x $y]
     utl::info FLW 83 [format "eco: %s %s on %s, %d loads, at %.1f %.1f um" \
-      $master eco_slew_$index $net_name [expr {[llength $far] / 2}] $x $y]
+      $master ${prefix}_$index $net_name [expr {[llength $far] / 2}] $x $y]
     incr index
   }
   utl::info FLW 84 "eco: $index nets over the slew limit buffered"
@@ -162,7 +163,7 @@ proc boundary_path {path_end} {
   }
   return 0
 }
-proc eco_hold_cells {} {
+proc eco_hold_cells {{prefix eco_hold}} {
   global block dbu hold_floor boundary_hold_margin
   set index 0
   set kept {}
@@ -221,10 +222,10 @@ proc eco_hold_cells {} {
         lappend kept $pin_name
         continue
       }
-      place_buffer HB1xp67_ASAP7_75t_R eco_hold_$index eco_hold_net_$index $driver \
+      place_buffer HB1xp67_ASAP7_75t_R ${prefix}_$index ${prefix}_net_$index $driver \
         [list $iterm $pin_name] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-      utl::info FLW 86 [format "eco: eco_hold_%d at %s, hold %.1f ps, setup %.1f ps" \
-        $index $pin_name $slack $setup]
+      utl::info FLW 86 [format "eco: %s_%d at %s, hold %.1f ps, setup %.1f ps" \
+        $prefix $index $pin_name $slack $setup]
       incr index
     }
   }
@@ -319,3 +320,92 @@ proc detailed_placement {args} {
   }
 }
 
+
+# slews and hold left on the extracted layout
+# The repairs build on global routes, and the layout can read otherwise once
+# extracted: in route_tile_16 the ECO's repair_design put a BUFx2 on the scan
+# enable of ten clock gates spread along the west strip (y 15 to 237 um),
+# whose pins then read up to 498 ps at SS, and the narrow revision's ECO,
+# at +0.2 ps of hold at FF before its reroute, read -8.1 ps after it.
+# Once the ECO has written its extraction, each net still over the slew limit
+# gets a BUFx12f placed as in the slew step, each endpoint under the hold floor
+# gets delay cells as in the hold step, the new cells are legalised with every
+# other cell locked, the nets whose pins changed are routed again, and the
+# layout is extracted once more. This runs once, and only where the ECO
+# extracted its own layout.
+rename write_spef write_spef_eco
+proc write_spef {args} {
+  uplevel 1 [list write_spef_eco {*}$args]
+  if {[file tail [lindex $args end]] ne "6_eco.spef" || [info exists ::eco_patch_done]} {
+    return
+  }
+  set ::eco_patch_done 1
+  uplevel #0 [list eco_slew_patch [lindex $args end]]
+}
+
+proc eco_slew_patch {spef} {
+  global block build_dir reports platform
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  set misses [sta::max_slew_violation_count]
+  set hold [expr {min([sta::worst_slack -min -scene SS], [sta::worst_slack -min -scene FF])}]
+  if {$misses == 0 && $hold >= $::hold_floor} {
+    puts [format "eco patch: no slew over the limit, hold %.1f ps, on the extracted layout" $hold]
+    return
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set layout {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set layout [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  set ::eco_slew_cells {}
+  set buffers [eco_slew_buffers BUFx12f_ASAP7_75t_R eco_patch]
+  set delays [eco_hold_cells eco_patch_hold]
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $layout [$net getName]] || [net_pins $net] ne [dict get $layout [$net getName]]} {
+      incr changed
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/6_eco_patch_congestion.rpt
+  set report $reports/6_eco_patch_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  write_db $build_dir/6_eco.odb
+  write_sdc -no_timestamp $build_dir/6_eco.sdc
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef_eco $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  puts [format "eco patch: %d slew misses and hold %.1f ps, %d nets buffered, %d delay cells, %d nets changed, %d router markers; %d slew misses and hold %.1f ps left" \
+    $misses $hold $buffers $delays $changed $markers [sta::max_slew_violation_count] \
+    [expr {min([sta::worst_slack -min -scene SS], [sta::worst_slack -min -scene FF])}]]
+}
