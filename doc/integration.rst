@@ -9,14 +9,13 @@ the activation vector on to its east neighbor. Two revisions are built from the
 same netlists, the base outline of 412.02 x 257.52 um and a narrow one whose
 east edge is at 387.3 um.
 
-Every figure below comes from the release run release_02 (runs/release_02.rst),
-which built both revisions and all three levels from RTL by ``make signoff``
-at commit 9480a80 (release 1.0), and from its ``make views``. The partitions
-are signed off. Neither revision of the tile is. The base misses setup at SS
-by 1,018.2 ps, hold at FF by 2.4 ps on one scan link, a clock pin slew at TT
-and the slew limit on 42 pins, and flat insertion delay and skew at SS. The
-narrow revision misses setup at SS by 1,094.6 ps, and 24 router markers at
-``u_slice0``'s west edge fail its drc and lvs (Revisions).
+The tile's figures below come from route_tile_16 (runs/route_tile_16.rst),
+which built both revisions by make at commit fa0ba88 on the partitions of
+release 1.0 (commit 9480a80, release run release_02, runs/release_02.rst),
+and the partitions' figures from release_02. The partitions are signed off.
+Neither revision of the tile is: each passes every sign-off check but setup
+at SS, which the base misses by 123.7 ps and the narrow revision by 142.0 ps,
+and its flat insertion delay at SS is 604.7 ps against 595 (Revisions).
 The figures are the base's unless a row names the narrow revision.
 
 Pins
@@ -105,22 +104,18 @@ insertion delays from the ``clk`` pin.
      - Latest register (ps)
      - Skew (ps)
    * - SS
-     - 509.1
-     - 628.8
-     - 119.7
-   * - TT
-     - 395.8
-     - 479.2
-     - 83.4
+     - 509.5
+     - 604.7
+     - 95.2
    * - FF
-     - 329.0
-     - 405.9
-     - 76.9
+     - 326.7
+     - 383.0
+     - 56.2
 
 The specification allows 595 ps of insertion delay and 100 ps of skew.
-The base tile misses both at SS and meets both at TT and FF. Its latest
-register at SS is ``u_result_fifo.entry[988]_reg`` and its earliest
-``u_slice1/g_side[0].u_side.write_address[5]_reg``. The chip should take
+The base tile misses the insertion delay at SS and meets the rest; TT was not
+run. Its latest register at SS is ``u_result_fifo.entry[1360]_reg`` and its
+earliest ``u_slice2/g_side[0].u_side.write_address[5]_reg``. The chip should take
 these flat figures, not the figures of one level's timer, for ``clk``.
 
 The timing views give the chip's timer a clock tree path on each clock pin,
@@ -135,17 +130,17 @@ partitions' abstracts and carry no on-chip variation derate.
      - TT (ps)
      - FF (ps)
    * - ``clk``, min to max
-     - 496.3 to 682.2
-     - 384.4 to 521.7
-     - 321.4 to 441.9
+     - 493.1 to 619.4
+     - 381.2 to 473.4
+     - 318.7 to 401.1
    * - ``reg_clk``, min to max
-     - 79.0 to 92.1
-     - 56.9 to 68.1
-     - 45.1 to 54.8
+     - 77.3 to 87.4
+     - 55.7 to 63.3
+     - 44.3 to 50.5
 
 ``tests/flat_timing.sh --views`` holds these paths to flat timing at each
-corner in func mode. On the base tile of release_02 the tile's paths agree
-with flat timing within 2.3 ps at SS, TT and FF. The partitions' own views
+corner in func mode. It held release_02's views within 2.3 ps at SS, TT and
+FF; it was not run on route_tile_16's. The partitions' own views
 give paths 5 to 11 ps shorter than flat timing at their registers, which the
 script reports without a bar.
 
@@ -226,13 +221,13 @@ budget.
      - 1.540%
      - 3%
    * - VSS
-     - 1.014%
+     - 0.850%
      - 0.733% (``gemv_front``)
-     - 1.747%
+     - 1.583%
      - 3%
 
-The drops of each level were read in its sign-off run of release_02 and
-summed by the project's script (``tests/ir_sum.py``). The analysis takes the power of each run at TT with bench
+The tile's drops were read in its sign-off run of route_tile_16, the
+partitions' in release_02, and they were summed by the project's script (``tests/ir_sum.py``). The analysis takes the power of each run at TT with bench
 activity, which is an estimate.
 
 Keep-outs
@@ -270,7 +265,9 @@ constrained.
 ``scan_en`` is also the test enable of every clock gate, and ``scan_mode``
 holds every internal reset inactive, which lets the chains shift whatever the
 reset pins do. The tile has 12 chains, each in one clock domain (interface
-document, Scan). In both revisions of release_02 they are as follows.
+document, Scan). In both revisions of route_tile_16 their lengths and clocks are those of
+release_02, whose chains passed through the partitions as follows; the
+partitions that route_tile_16's chains pass were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +302,7 @@ document, Scan). In both revisions of release_02 they are as follows.
      - ``reg_clk`` registers
 
 Scan shift on the final netlists of the base tile and its partitions passed
-on all 12 chains in release_02 (``tests/scan/run.py``).
+on all 12 chains in route_tile_16 (``tests/scan/run.py``).
 
 Resets
 ------
@@ -326,7 +323,7 @@ Every ``fwd_`` output and ``act_ready`` is driven by a register, and every
 path between two tiles runs from a register of one to a register of the other
 on ``clk``.
 
-The base tile's timing views of release_02 give these arcs from the ``clk``
+The base tile's timing views of route_tile_16 give these arcs from the ``clk``
 pin, as estimates at an output load of 11.52 fF.
 
 .. list-table::
@@ -336,14 +333,14 @@ pin, as estimates at an output load of 11.52 fF.
      - SS (ps)
      - FF (ps)
    * - ``clk`` to ``fwd_*`` and ``act_ready``
-     - 719.3 to 867.8
-     - 455.6 to 523.3
+     - 727.5 to 869.4
+     - 447.5 to 508.1
    * - setup of ``act_*`` and ``fwd_ready``
-     - -347.0 to -70.3
-     - -262.7 to -20.5
+     - -370.7 to -190.3
+     - -245.9 to -178.7
    * - hold of ``act_*`` and ``fwd_ready``
-     - 159.5 to 419.5
-     - 70.7 to 299.3
+     - 302.1 to 439.0
+     - 228.3 to 284.8
 
 The latest outputs at SS come after the next edge at the ``clk`` pin, so with
 both tiles clocked at the same time a path between them does not fit in one
@@ -372,18 +369,17 @@ Revisions
      - at x = 412.02 um
      - the same order, heights and layer, at the new east edge
    * - Runs
-     - release_02: route, ECO, finish, sign-off, views
-     - release_02: route, ECO, finish, sign-off, views
+     - route_tile_16: route, ECO, finish, sign-off, views
+     - route_tile_16: route, ECO, finish, sign-off, views
    * - Setup at SS, hold at FF
-     - -1,018.2 ps, -2.4 ps (1 endpoint) at sign-off
-     - -1,094.6 ps, hold passes, at sign-off
+     - -123.7 ps, hold passes, at sign-off
+     - -142.0 ps (flat -169.9 ps), hold passes, at sign-off
    * - Pins over the slew limit at SS
-     - 42 at sign-off
-     - 4 at sign-off
+     - none at sign-off
+     - none at sign-off
    * - ECO stage
      - flow/eco.tcl with flow/gemv_tile/eco_steps.tcl
-     - eco/narrow_eco.tcl: the same, with a buffer for each net over the
-       slew limit and delay cells at the hold endpoints left by the repair
+     - eco/narrow_eco.tcl: the same steps
    * - Partitions
      - the slice and front end of release_02
      - the same layouts and views (not re-hardened)
@@ -393,7 +389,7 @@ in the same form as the base's. ``tools/compare_pins.py`` found its 1,505
 signal pins where the base has them, but the 267 east pins, which moved with
 the edge, and the floorplan check passes on it (aspect 1.504, the target
 being the base's). Scan shift passes on its 12 chains. Flat timing gives it
-625.7 ps of insertion delay and 112.6 ps of skew at SS, and 399.8 and 75.0 ps
+604.8 ps of insertion delay and 95.8 ps of skew at SS, and 384.9 and 55.3 ps
 at FF.
 
 Views
@@ -401,7 +397,8 @@ Views
 
 ``make views`` writes the views of each revision and level into
 ``build/views/<revision>/<level>/``. Those of every level and both revisions
-were written by ``make views`` in release_02.
+were written by ``make views`` in release_02; the tile's of both revisions
+were written again by ``make views`` in route_tile_16.
 
 .. list-table::
    :header-rows: 1

@@ -81,7 +81,7 @@ runs/release_02.png, and the narrow revision's, after its route stage and
 drawn from its final database, runs/release_02_narrow.png. The sign-off run's own checker finds no router marker,
 short or open in the final base tile, against the 1,505 markers that the
 ECO's router wrote in its report (723 shorts, 399 end-of-line keep-outs, 206
-spacing); the difference was not traced.
+spacing); runs/route_tile_16.rst traces the difference.
 
 Sign-off
 --------

@@ -113,3 +113,9 @@ release_02,gemv_tile,signoff,-1018.2,,-2.4,,0,5798.0,25455,"SIGNOFF FAIL: 22 pas
 release_02,gemv_tile_narrow,route,-785.7,-450408.6,-26.3,111,61,,42086,"make narrow inside make signoff, from release_02's base placement; 111 global-route overflows"
 release_02,gemv_tile_narrow,eco,-1094.6,-354776.0,2.9,,24,,,"narrow ECO: 663 cells added; pins (1,505) and floorplan checks pass; sign-off not ended when recorded"
 release_02,gemv_tile_narrow,signoff,-1094.6,,,,24,,25455,"SIGNOFF FAIL: 23 passed; drc and lvs fail on 24 router markers at u_slice0's west edge; routing, slack, clocks, electrical and record open"
+route_tile_16,gemv_tile,route,-129.7,-3915.2,3.0,0,0,,43492,"release cluster, 60 um spine stops, setup and hold repaired on global routes (1,076 hold buffers); router 7 rounds at 7 threads"
+route_tile_16,gemv_tile,eco,-123.7,-3151.4,8.4,,0,,,"hold and slews only, then the last pass on the extracted layout (11 slew misses buffered, 7 delay cells)"
+route_tile_16,gemv_tile,signoff,-123.7,,,0,0,5757.9,25455,"SIGNOFF FAIL, 26 passed: setup at SS only (116 endpoints); routing, drc, lvs, hold, clocks, electrical pass; flat insertion 604.7 ps, skew 95.2 ps at SS"
+route_tile_16,gemv_tile_narrow,route,-209.6,-42086.8,0.2,3,1,,42968,"narrow from route_tile_16's base placement, repair on global routes"
+route_tile_16,gemv_tile_narrow,eco,-142.0,-11747.2,7.4,,0,,,"hold and slews only, then the last pass (11 slew misses, 1 delay cell)"
+route_tile_16,gemv_tile_narrow,signoff,-142.0,,,,0,,25455,"SIGNOFF FAIL, 24 passed: setup at SS only (500 endpoints) besides release_02's stale rows; flat setup -169.9 ps, insertion 604.8 ps, skew 95.8 ps at SS"

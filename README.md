@@ -9,23 +9,24 @@ partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (`gemv_slice`, four instances), with 20 SRAMs in all. A second revision of the
 tile is narrowed at its east edge, from the same netlists.
 
-![routed tile](runs/release_02.png)
+![routed tile](runs/route_tile_16.png)
 
-*The base tile of release 1.0 after its ECO, as finished in the release run
-release_02. The narrow revision is in runs/release_02_narrow.png.*
+*The base tile after its ECO, from its final database in route_tile_16. The
+narrow revision is in runs/route_tile_16_narrow.png.*
 
-Release 1.0 is commit 9480a80, whose `make signoff` from a clean checkout is
-the release run release_02 (runs/release_02.rst). Every figure below comes
-from that run unless it names another. The front end and the slice are signed
-off: `SIGNOFF PASS` in `make signoff` and again with `--release`. Neither
-revision of the tile is signed off. The base tile passes 22 of sign-off's
-checks, routing, drc and lvs among them, and misses setup at SS by 1,018.2 ps,
-hold at FF by 2.4 ps on one scan link, a clock slew at TT and the slew limit on
-42 pins, with flat insertion delay and skew over their limits at SS. The
-narrow revision passes 23 checks and misses setup at SS by 1,094.6 ps, a
-clock slew at TT and 4 pin slews, and its 24 router markers at `u_slice0`'s
-west edge fail drc and lvs (runs/release_02.rst). Every miss is a row of
-`signoff/pending` with its figure and cause.
+The layout of record is route_tile_16 (runs/route_tile_16.rst): both
+revisions of the tile built by make at commit fa0ba88, on the partitions of
+release 1.0 (commit 9480a80, release run release_02, runs/release_02.rst),
+whose stages make kept since their inputs are unchanged. Every tile figure
+below comes from route_tile_16 and every partition figure from release_02
+unless a row names another run. The front end and the slice are signed off:
+`SIGNOFF PASS` in release_02, again with `--release`, and again in
+route_tile_16's build. Neither revision of the tile is signed off. Each passes
+every sign-off check but two: it misses setup at SS, the base by 123.7 ps and
+the narrow by 142.0 ps, on the label count's path to the weight skid's gate
+enables, and so has no record. Its flat insertion delay at SS is over its
+limit as well. Every miss is a row of `signoff/pending` with its figure and
+cause.
 
 ## Rows per slice
 
@@ -44,9 +45,9 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (27 checks each, again with `--release`); base tile not signed off: 22 checks pass, routing, drc and lvs among them, slack, clocks, electrical and record open; narrow not signed off: 23 pass, drc and lvs fail, routing, slack, clocks, electrical and record open | release_02 |
-| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -1,018.2 ps (TT -743.2, FF -572.9; 1,067 endpoints), narrow -1,094.6 ps (TT -825.8, FF -663.0) | release_02 |
-| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps, base tile -2.4 ps (one scan link), narrow passes; flat -8.5 ps (base) | release_02 |
+| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (28 checks each in this build; 27 and `--release` in release_02); base tile not signed off: every check passes but slack (setup at SS) and record; narrow not signed off: the same | route_tile_16 |
+| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -123.7 ps (116 endpoints; TT and FF pass), narrow -142.0 ps (500 endpoints; TT and FF pass; flat -169.9 ps at `u_slice2/tb_ready_reg`) | route_tile_16 (partitions: release_02) |
+| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps; base and narrow tiles pass in sign-off; flat, base +4.7 ps and narrow +4.7 ps | route_tile_16 (partitions: release_02) |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, release_02 |
 | Bench on RTL | every run passes | 12 of 12 at every level; `+test=rows` at 12 and 16 rows in CI | release_02 |
 | Gate-level bench | every run passes | 24 of 24 items on every level (synthesized and final netlists) | release_02 |
@@ -58,15 +59,15 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Channels between partitions | 12 um at most | 12 um | release_02 (floorplan check) |
 | SLVT share per level | 35% at most | 0% at every level (final databases) | release_02 (tests/slvt_share.py) |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,305 / 34,036 / 25,455 synthesized | release_02 |
-| Insertion delay, flat | 595 ps at most | base 628.8 ps at SS (a miss; 405.9 ps at FF), narrow 625.7 ps at SS (a miss; 399.8 ps at FF) | release_02 (tests/flat_timing.sh) |
-| Skew, flat | 100 ps at most | base 119.7 ps at SS (a miss), 76.9 ps at FF; narrow 112.6 ps at SS (a miss), 75.0 ps at FF | release_02 (tests/flat_timing.sh) |
-| Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 1.014%; summed VDD 1.540%, VSS 1.747% | release_02 (tests/ir_sum.py) |
-| DRC, LVS | clean | clean on the slice, the front end and the base tile; narrow: 24 router markers at `u_slice0`'s west edge, 16 M6.AUX.3 and one short fail drc and lvs | release_02 |
-| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | release_02 (tests/scan/run.py) |
+| Insertion delay, flat | 595 ps at most | base 604.7 ps at SS (a miss; 383.0 ps at FF), narrow 604.8 ps at SS (a miss; 384.9 ps at FF) | route_tile_16 (tests/flat_timing.sh) |
+| Skew, flat | 100 ps at most | base 95.2 ps at SS, 56.2 ps at FF; narrow 95.8 ps at SS, 55.3 ps at FF | route_tile_16 (tests/flat_timing.sh) |
+| Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 0.850%; summed VDD 1.540%, VSS 1.583% | route_tile_16, partitions release_02 (tests/ir_sum.py) |
+| DRC, LVS | clean | clean on the slice and the front end (release_02); base and narrow tiles clean (routing, drc on the 219 windows that sign-off draws, lvs) | route_tile_16 |
+| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (release_02), base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_16 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), from the base's placement; built by make in release_02 from the base's placement (111 global-route overflows, ECO 24 router markers); pins pass (1,505 signal pins, none moved but the east pins), floorplan check passes; sign-off as above | release_02 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | every level of both revisions written by `make signoff` and `make views`; the base tile's clock tree paths agree with flat timing within 2.3 ps at SS, TT and FF (`tests/flat_timing.sh --views`), the narrow's not yet held to it; one extraction serves all three corners | release_02 |
-| Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 196.0 mW (estimates, typical-only SRAM views) | release_02 |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_16 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | the base tile's written by `make views-base` in route_tile_16, the partitions' in release_02; the narrow tile's views of route_tile_16 were not written; the views were not held to flat timing in route_tile_16 (`tests/flat_timing.sh --views` was not run) | route_tile_16 |
+| Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 195.7 mW (estimates, typical-only SRAM views) | route_tile_16, partitions release_02 |
 
 ## Using it
 
@@ -90,7 +91,7 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` is signed off.
 Make a `build/` link to a folder outside the checkout before a long run. Every
 stage is redone only when the content of its inputs changes. `THREADS` (8 by
 default) sets the stages' thread count and enters their digests; the tile's
-detailed router always runs at 12 threads. A level's sign-off run takes
+detailed router always runs at 7 threads. A level's sign-off run takes
 `SIGNOFF_THREADS_<level>` threads where that is set. The release run used
 `make -j3 THREADS=5 SIGNOFF_THREADS_gemv_slice=3 SIGNOFF_THREADS_gemv_front=3
 SIGNOFF_THREADS_gemv_tile=10 SIGNOFF_THREADS_gemv_tile_narrow=10 signoff`
@@ -116,30 +117,28 @@ SIGNOFF_THREADS_gemv_tile=10 SIGNOFF_THREADS_gemv_tile_narrow=10 signoff`
 Closed: specification, model, RTL of every unit, testbench (12 runs on every
 level's RTL and netlists, and `+test=rows` at other row counts), mutants and
 coverage above their bars, constraints by mode, both partitions signed off
-with the release bars, and the base tile built from a clean checkout to GDS
-and through sign-off in release_02.
+with the release bars, and both revisions of the tile built by make to GDS
+and through sign-off in route_tile_16, with routing, drc, lvs, hold, slews,
+loads and clock slews clean.
 
 Open (each miss is a row of `signoff/pending`):
 
-- Setup at SS on the base tile, -1,018.2 ps. From a clean checkout the tile
-  is placed on the slice of release_02, and its global route overflows 119
-  times at the north-west corner and where the west strip meets the middle
-  channel (route_tile_14, on an earlier slice: 42). The route stage left
-  -702.3 ps, and the ECO's repair rerouted 2,485 nets round the congestion
-  and ended at -1,018.2 ps. Six earlier attempts at these junctions are
-  listed in `signoff/pending`. The placement of route_tile_15, which cleared
-  both junctions, routed at -158.6 ps with setup repaired on global routes,
-  and is the basis of the next attempt.
-- Hold at FF, -2.4 ps on one scan link (sign-off) and -8.5 ps flat, a clock
-  slew at TT on one pin, and the slew and load limits on 42 and 4 pins, each
-  on nets that the ECO rerouted.
-- Flat insertion delay (628.8 ps) and skew (119.7 ps) at SS.
-- The narrow revision: release_02 built it to GDS and wrote its views, and
-  its pins, floorplan and scan checks pass. Its sign-off misses setup
-  (-1,094.6 ps at SS), drc and lvs (24 router markers at `u_slice0`'s west
-  edge), a clock slew and 4 pin slews, each a row of `signoff/pending`; its
-  flat insertion delay and skew at SS are 625.7 and 112.6 ps, and its
-  `--release` run had not ended when this was written.
-- Tile-level `signoff run --release` fails, as every open item fails it.
+- Setup at SS: -123.7 ps on the base tile and -142.0 ps on the narrow one,
+  both passing at TT and FF. Every failing path starts at the label count,
+  whose registers stand with the release decision at the middle channel's
+  west end, and ends at a gate enable of the weight skid. Setup repair on
+  the route stage's global routes took the base from -308.9 to -119.9 ps and
+  stopped there.
+- Flat insertion delay at SS: 604.7 ps on the base (limit 595 ps), set by
+  the partitions' trunks and the route's 20.8 ps over the tree stage.
+  The narrow revision: 604.8 ps, and flat setup at SS -169.9 ps at
+  `u_slice2/tb_ready_reg/D`, below its own run's -142.0 ps; the difference
+  was not traced.
+- The tiles' `--release` and `--record` runs, which need a passing run.
 - Five mutants of the partition draws survive with no difference at the
-  tile's ports, each with its reason in runs/bench_mutants.rst.
+  tile's ports, each with its reason in runs/bench_mutants.rst; seven of
+  the tile's survive (27 of 30 and 16 of 20, above the bars), listed in
+  runs/release_02.rst without a better test.
+
+No ECO or metal patch stands outside make: the tile's ECO, with its last
+pass on the extracted layout, is a stage of `make gds`.
