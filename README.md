@@ -66,7 +66,7 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (release_02), base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_16 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
 | Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_16 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | the base tile's written by `make views-base` in route_tile_16, the partitions' in release_02; the narrow tile's views of route_tile_16 were not written; the views were not held to flat timing in route_tile_16 (`tests/flat_timing.sh --views` was not run) | route_tile_16 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by `make views` in route_tile_16, the partitions' in release_02; route_tile_16's views were not held to flat timing (`tests/flat_timing.sh --views` was not run) | route_tile_16 |
 | Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 195.7 mW (estimates, typical-only SRAM views) | route_tile_16, partitions release_02 |
 
 ## Using it
