@@ -233,17 +233,19 @@ proc eco_hold_cells {{prefix eco_hold}} {
   return $index
 }
 
-# The slew step runs as the ECO's own eco_before. Its cells are routed only if
-# the ECO's repair pass runs, which it does when hold or electrical misses
-# remain; if it would not, the stage stops rather than leave them unrouted.
+# The slew step and the path steps (flow/gemv_tile/eco_detours.tcl) run as
+# the ECO's own eco_before. Their cells and nets are routed only if the ECO's
+# repair pass runs, which it does when hold or electrical misses remain; if it
+# would not, the stage stops rather than leave them unrouted.
 proc eco_before {} {
   global before eco_design_repair
   set buffers [eco_slew_buffers]
+  set nets [eco_path_steps]
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
-  if {$buffers > 0 && min([dict get $before hold_SS_ps], [dict get $before hold_FF_ps]) >= 1.0
+  if {$buffers + $nets > 0 && min([dict get $before hold_SS_ps], [dict get $before hold_FF_ps]) >= 1.0
       && !($eco_design_repair && $misses > 0)} {
-    utl::error FLW 88 "eco: $buffers slew buffers but no repair pass to route them"
+    utl::error FLW 88 "eco: $buffers slew buffers and $nets moved nets but no repair pass to route them"
   }
 }
 

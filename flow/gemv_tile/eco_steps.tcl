@@ -54,5 +54,6 @@ proc ::detailed_route {args} {
   ::detailed_route_at_threads {*}$args
 }
 
-# slew and hold steps
+# slew, hold and path steps
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_slew_hold.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco_detours.tcl
