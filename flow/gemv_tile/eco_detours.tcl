@@ -144,11 +144,10 @@ proc eco_straighten {{bound 40.0}} {
       break
     }
   }
-  # legalised with the slew step's cells, every other cell locked
+  # legalised with every other cell locked
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]
-        && $inst ni $::eco_slew_cells} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -241,8 +240,28 @@ proc eco_launch_relief {{step 17.0} {margin 10.0} {span 90.0}} {
     }
     $clock_pin disconnect
     $clock_pin connect [lindex $chain $steps]
-    foreach changed [list [lindex $chain 0] [lindex $chain $steps]] {
-      dict set nets [$changed getName] $changed
+    dict set nets [[lindex $chain $steps] getName] [lindex $chain $steps]
+    # A delay buffer left with no load is removed, with its net, so that no
+    # net is left with a driver alone.
+    for {set index 0} {$index < $steps} {incr index} {
+      set net [lindex $chain $index]
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$loads > 0} {
+        dict set nets [$net getName] $net
+        break
+      }
+      utl::info FLW 126 "eco: [$driver getName] has no load left and is removed"
+      dict unset nets [$net getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
     }
     incr moved
   }
@@ -253,8 +272,21 @@ proc eco_launch_relief {{step 17.0} {margin 10.0} {span 90.0}} {
 
 # Both steps; the nets whose pins they moved lose their wires, and are routed
 # with the repairs' nets.
+# The ECO records each net's pins after these steps, and sends only nets
+# whose pins change after that back to the router. The slew step's nets
+# changed before, so they lose their wires here too: with its cells legalised
+# along with the moved ones, a trial left one of them with a wire to a load
+# it no longer had (DRT-0206, checkConnectivity).
 proc eco_path_steps {} {
   set nets [concat [eco_straighten] [eco_launch_relief]]
+  foreach inst $::eco_slew_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
   set unrouted 0
   foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
