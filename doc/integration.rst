@@ -9,13 +9,15 @@ the activation vector on to its east neighbor. Two revisions are built from the
 same netlists, the base outline of 412.02 x 257.52 um and a narrow one whose
 east edge is at 387.3 um.
 
-The tile's figures below come from route_tile_16 (runs/route_tile_16.rst),
-which built both revisions by make at commit fa0ba88 on the partitions of
+The tile's figures below come from route_tile_17 (runs/route_tile_17.rst),
+which built both revisions by make at commit 3f98fd0 on the partitions of
 release 1.0 (commit 9480a80, release run release_02, runs/release_02.rst),
-and the partitions' figures from release_02. The partitions are signed off.
-Neither revision of the tile is: each passes every sign-off check but setup
-at SS, which the base misses by 123.7 ps and the narrow revision by 142.0 ps,
-and its flat insertion delay at SS is 604.7 ps against 595 (Revisions).
+and signed them off by one ``make signoff``. The partitions' figures come
+from release_02. The partitions are signed off. Neither revision of the tile
+is: each passes every sign-off check but setup at SS, which the base misses by
+30.2 ps and the narrow revision by 55.2 ps. Flat timing across the levels
+misses setup at SS by 86.2 and 126.1 ps, and its insertion delay at SS is
+604.7 and 605.2 ps against 595 (Revisions).
 The figures are the base's unless a row names the narrow revision.
 
 Pins
@@ -108,13 +110,14 @@ insertion delays from the ``clk`` pin.
      - 604.7
      - 95.2
    * - FF
-     - 326.7
+     - 325.7
      - 383.0
-     - 56.2
+     - 57.3
 
 The specification allows 595 ps of insertion delay and 100 ps of skew.
 The base tile misses the insertion delay at SS and meets the rest; TT was not
-run. Its latest register at SS is ``u_result_fifo.entry[1360]_reg`` and its
+run. At FF the earliest register is ``u_label.count[1]_reg``, which the ECO
+clocks three delay buffers earlier than the tree stage did. Its latest register at SS is ``u_result_fifo.entry[1360]_reg`` and its
 earliest ``u_slice2/g_side[0].u_side.write_address[5]_reg``. The chip should take
 these flat figures, not the figures of one level's timer, for ``clk``.
 
@@ -140,7 +143,8 @@ partitions' abstracts and carry no on-chip variation derate.
 
 ``tests/flat_timing.sh --views`` holds these paths to flat timing at each
 corner in func mode. It held release_02's views within 2.3 ps at SS, TT and
-FF; it was not run on route_tile_16's. The partitions' own views
+FF; it was not run on route_tile_16's or route_tile_17's. route_tile_17's
+views give the same clock tree paths as route_tile_16's, to 0.1 ps. The partitions' own views
 give paths 5 to 11 ps shorter than flat timing at their registers, which the
 script reports without a bar.
 
@@ -221,12 +225,12 @@ budget.
      - 1.540%
      - 3%
    * - VSS
-     - 0.850%
+     - 0.846%
      - 0.733% (``gemv_front``)
-     - 1.583%
+     - 1.579%
      - 3%
 
-The tile's drops were read in its sign-off run of route_tile_16, the
+The tile's drops were read in its sign-off run of route_tile_17, the
 partitions' in release_02, and they were summed by the project's script (``tests/ir_sum.py``). The analysis takes the power of each run at TT with bench
 activity, which is an estimate.
 
@@ -265,9 +269,9 @@ constrained.
 ``scan_en`` is also the test enable of every clock gate, and ``scan_mode``
 holds every internal reset inactive, which lets the chains shift whatever the
 reset pins do. The tile has 12 chains, each in one clock domain (interface
-document, Scan). In both revisions of route_tile_16 their lengths and clocks are those of
+document, Scan). In both revisions of route_tile_17 their lengths and clocks are those of
 release_02, whose chains passed through the partitions as follows; the
-partitions that route_tile_16's chains pass were not read again.
+partitions that route_tile_17's chains pass were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +306,7 @@ partitions that route_tile_16's chains pass were not read again.
      - ``reg_clk`` registers
 
 Scan shift on the final netlists of the base tile and its partitions passed
-on all 12 chains in route_tile_16 (``tests/scan/run.py``).
+on all 12 chains in route_tile_17 (``tests/scan/run.py``).
 
 Resets
 ------
@@ -324,7 +328,8 @@ path between two tiles runs from a register of one to a register of the other
 on ``clk``.
 
 The base tile's timing views of route_tile_16 give these arcs from the ``clk``
-pin, as estimates at an output load of 11.52 fF.
+pin, as estimates at an output load of 11.52 fF. route_tile_17's views were
+not read for these arcs.
 
 .. list-table::
    :header-rows: 1
@@ -369,11 +374,11 @@ Revisions
      - at x = 412.02 um
      - the same order, heights and layer, at the new east edge
    * - Runs
-     - route_tile_16: route, ECO, finish, sign-off, views
-     - route_tile_16: route, ECO, finish, sign-off, views
+     - route_tile_16: route; route_tile_17: ECO, finish, sign-off, views
+     - route_tile_16: route; route_tile_17: ECO, finish, sign-off, views
    * - Setup at SS, hold at FF
-     - -123.7 ps, hold passes, at sign-off
-     - -142.0 ps (flat -169.9 ps), hold passes, at sign-off
+     - -30.2 ps (flat -86.2 ps), hold +8.4 ps, at sign-off
+     - -55.2 ps (flat -126.1 ps), hold +6.9 ps, at sign-off
    * - Pins over the slew limit at SS
      - none at sign-off
      - none at sign-off
@@ -389,7 +394,7 @@ in the same form as the base's. ``tools/compare_pins.py`` found its 1,505
 signal pins where the base has them, but the 267 east pins, which moved with
 the edge, and the floorplan check passes on it (aspect 1.504, the target
 being the base's). Scan shift passes on its 12 chains. Flat timing gives it
-604.8 ps of insertion delay and 95.8 ps of skew at SS, and 384.9 and 55.3 ps
+605.2 ps of insertion delay and 96.2 ps of skew at SS, and 385.2 and 61.6 ps
 at FF.
 
 Views
@@ -398,7 +403,7 @@ Views
 ``make views`` writes the views of each revision and level into
 ``build/views/<revision>/<level>/``. Those of every level and both revisions
 were written by ``make views`` in release_02; the tile's of both revisions
-were written again by ``make views`` in route_tile_16.
+were written again by route_tile_17's ``make signoff``.
 
 .. list-table::
    :header-rows: 1

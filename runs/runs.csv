@@ -119,3 +119,7 @@ route_tile_16,gemv_tile,signoff,-123.7,,,0,0,5757.9,25455,"SIGNOFF FAIL, 26 pass
 route_tile_16,gemv_tile_narrow,route,-209.6,-42086.8,0.2,3,1,,42968,"narrow from route_tile_16's base placement, repair on global routes"
 route_tile_16,gemv_tile_narrow,eco,-142.0,-11747.2,7.4,,0,,,"hold and slews only, then the last pass (11 slew misses, 1 delay cell)"
 route_tile_16,gemv_tile_narrow,signoff,-142.0,,,,0,,25455,"SIGNOFF FAIL, 24 passed: setup at SS only (500 endpoints) besides release_02's stale rows; flat setup -169.9 ps, insertion 604.8 ps, skew 95.8 ps at SS"
+route_tile_17,gemv_tile,eco,-29.1,-599.2,8.4,,0,,,"route_tile_16's routed database; ECO path steps (5 detoured buffers put on their lines, u_label.count[1]_reg 3 steps earlier), hold and slews, last pass"
+route_tile_17,gemv_tile,signoff,-30.2,,,,0,5757.9,25455,"make signoff: SIGNOFF OPEN, 28 passed (slack, record open); setup at SS only (71 endpoints); flat setup -86.2 ps, insertion 604.7 ps, skew 95.2 ps at SS"
+route_tile_17,gemv_tile_narrow,eco,-55.2,-3438.5,6.9,,0,,,"route_tile_16's routed database; ECO path steps (11 detoured cells, 8 registers earlier), hold and slews, last pass"
+route_tile_17,gemv_tile_narrow,signoff,-55.2,,,,0,,25455,"make signoff: SIGNOFF OPEN, 29 passed (slack, record open); setup at SS only (168 endpoints); flat setup -126.1 ps, insertion 605.2 ps, skew 96.2 ps at SS"

@@ -9,24 +9,25 @@ partitions: the front end (`gemv_front`, one instance) and the lookup slice
 (`gemv_slice`, four instances), with 20 SRAMs in all. A second revision of the
 tile is narrowed at its east edge, from the same netlists.
 
-![routed tile](runs/route_tile_16.png)
+![routed tile](runs/route_tile_17.png)
 
-*The base tile after its ECO, from its final database in route_tile_16. The
-narrow revision is in runs/route_tile_16_narrow.png.*
+*The base tile after its ECO, from its final database in route_tile_17. The
+narrow revision is in runs/route_tile_17_narrow.png.*
 
-The layout of record is route_tile_16 (runs/route_tile_16.rst): both
-revisions of the tile built by make at commit fa0ba88, on the partitions of
-release 1.0 (commit 9480a80, release run release_02, runs/release_02.rst),
-whose stages make kept since their inputs are unchanged. Every tile figure
-below comes from route_tile_16 and every partition figure from release_02
-unless a row names another run. The front end and the slice are signed off:
-`SIGNOFF PASS` in release_02, again with `--release`, and again in
-route_tile_16's build. Neither revision of the tile is signed off. Each passes
-every sign-off check but two: it misses setup at SS, the base by 123.7 ps and
-the narrow by 142.0 ps, on the label count's path to the weight skid's gate
-enables, and so has no record. Its flat insertion delay at SS is over its
-limit as well. Every miss is a row of `signoff/pending` with its figure and
-cause.
+The layout of record is route_tile_17 (runs/route_tile_17.rst). Both
+revisions of the tile were built by make at commit 3f98fd0 and signed off by
+one `make signoff` in that build. The partitions are those of release 1.0
+(commit 9480a80, release run release_02, runs/release_02.rst), whose stages
+make kept since their inputs are unchanged. Every tile figure below comes from
+route_tile_17 and every partition figure from release_02 unless a row names
+another run. The front end and the slice are signed off: `SIGNOFF PASS` in
+release_02, again with `--release`, and again in route_tile_17's
+`make signoff`. Neither revision of the tile is signed off: both runs end
+`SIGNOFF OPEN`. Each passes every sign-off check but two: it misses setup at
+SS, the base by 30.2 ps and the narrow by 55.2 ps, and so has no record. Flat
+timing across the three levels misses setup at SS too (-86.2 and -126.1 ps),
+and the flat insertion delay at SS is over its limit. Every miss is a row of
+`signoff/pending` with its figure and cause.
 
 ## Rows per slice
 
@@ -45,9 +46,9 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (28 checks each in this build; 27 and `--release` in release_02); base tile not signed off: every check passes but slack (setup at SS) and record; narrow not signed off: the same | route_tile_16 |
-| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -123.7 ps (116 endpoints; TT and FF pass), narrow -142.0 ps (500 endpoints; TT and FF pass; flat -169.9 ps at `u_slice2/tb_ready_reg`) | route_tile_16 (partitions: release_02) |
-| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps; base and narrow tiles pass in sign-off; flat, base +4.7 ps and narrow +4.7 ps | route_tile_16 (partitions: release_02) |
+| Sign-off | `SIGNOFF PASS` at every level | front end and slice PASS (28 checks each in route_tile_17's `make signoff`; 27 and `--release` in release_02); base tile not signed off: `SIGNOFF OPEN`, 28 checks pass, slack (setup at SS) and record open; narrow not signed off: `SIGNOFF OPEN`, 29 pass, the same two open | route_tile_17 |
+| Core clock, setup at SS | 909 ps | front end +2.3 ps, slice +14.8 ps, base tile -30.2 ps (71 endpoints; TT +118.4 ps, FF +189.7 ps; flat -86.2 ps at `u_front/u_load.g_slice[1].pair_low[5]_reg`), narrow -55.2 ps (168 endpoints; TT +112.1 ps, FF +197.5 ps; flat -126.1 ps at `u_slice2/tb_ready_reg`) | route_tile_17 (partitions: release_02) |
+| Hold at FF | 0 ps or more | front end +6.7 ps, slice +4.7 ps; base tile +8.4 ps and narrow +6.9 ps in sign-off; flat, base +4.7 ps and narrow +4.7 ps | route_tile_17 (partitions: release_02) |
 | Sustained throughput | 256 cycles per row block or less | 256.00 | bench `+test=workload`, release_02 |
 | Bench on RTL | every run passes | 12 of 12 at every level; `+test=rows` at 12 and 16 rows in CI | release_02 |
 | Gate-level bench | every run passes | 24 of 24 items on every level (synthesized and final netlists) | release_02 |
@@ -59,15 +60,15 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Channels between partitions | 12 um at most | 12 um | release_02 (floorplan check) |
 | SLVT share per level | 35% at most | 0% at every level (final databases) | release_02 (tests/slvt_share.py) |
 | Cells, slice / front end / top | 21,000 / 19,000 / 12,000 (estimates) | 28,305 / 34,036 / 25,455 synthesized | release_02 |
-| Insertion delay, flat | 595 ps at most | base 604.7 ps at SS (a miss; 383.0 ps at FF), narrow 604.8 ps at SS (a miss; 384.9 ps at FF) | route_tile_16 (tests/flat_timing.sh) |
-| Skew, flat | 100 ps at most | base 95.2 ps at SS, 56.2 ps at FF; narrow 95.8 ps at SS, 55.3 ps at FF | route_tile_16 (tests/flat_timing.sh) |
-| Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 0.850%; summed VDD 1.540%, VSS 1.583% | route_tile_16, partitions release_02 (tests/ir_sum.py) |
-| DRC, LVS | clean | clean on the slice and the front end (release_02); base and narrow tiles clean (routing, drc on the 219 windows that sign-off draws, lvs) | route_tile_16 |
-| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2 (release_02), base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_16 (tests/scan/run.py) |
+| Insertion delay, flat | 595 ps at most | base 604.7 ps at SS (a miss; 383.0 ps at FF), narrow 605.2 ps at SS (a miss; 385.2 ps at FF) | route_tile_17 (tests/flat_timing.sh) |
+| Skew, flat | 100 ps at most | base 95.2 ps at SS, 57.3 ps at FF; narrow 96.2 ps at SS, 61.6 ps at FF | route_tile_17 (tests/flat_timing.sh) |
+| Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 0.846%; summed VDD 1.540%, VSS 1.579% | route_tile_17, partitions release_02 (tests/ir_sum.py) |
+| DRC, LVS | clean | clean on the slice and the front end (release_02); base and narrow tiles clean (routing, drc with 258 rules, lvs) | route_tile_17 |
+| Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_17 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
-| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_16 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by `make views` in route_tile_16, the partitions' in release_02; route_tile_16's views were not held to flat timing (`tests/flat_timing.sh --views` was not run) | route_tile_16 |
-| Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 195.7 mW (estimates, typical-only SRAM views) | route_tile_16, partitions release_02 |
+| Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows in route_tile_16, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_17 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by route_tile_17's `make signoff`, the partitions' in release_02; route_tile_17's views were not held to flat timing (`tests/flat_timing.sh --views` was not run) | route_tile_17 |
+| Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 195.7 mW (narrow 195.1 mW) (estimates, typical-only SRAM views) | route_tile_17, partitions release_02 |
 
 ## Using it
 
@@ -118,22 +119,27 @@ Closed: specification, model, RTL of every unit, testbench (12 runs on every
 level's RTL and netlists, and `+test=rows` at other row counts), mutants and
 coverage above their bars, constraints by mode, both partitions signed off
 with the release bars, and both revisions of the tile built by make to GDS
-and through sign-off in route_tile_16, with routing, drc, lvs, hold, slews,
-loads and clock slews clean.
+and through one `make signoff` in route_tile_17, with routing, drc, lvs, hold,
+slews, loads and clock slews clean.
 
 Open (each miss is a row of `signoff/pending`):
 
-- Setup at SS: -123.7 ps on the base tile and -142.0 ps on the narrow one,
-  both passing at TT and FF. Every failing path starts at the label count,
-  whose registers stand with the release decision at the middle channel's
-  west end, and ends at a gate enable of the weight skid. Setup repair on
-  the route stage's global routes took the base from -308.9 to -119.9 ps and
-  stopped there.
-- Flat insertion delay at SS: 604.7 ps on the base (limit 595 ps), set by
-  the partitions' trunks and the route's 20.8 ps over the tree stage.
-  The narrow revision: 604.8 ps, and flat setup at SS -169.9 ps at
-  `u_slice2/tb_ready_reg/D`, below its own run's -142.0 ps; the difference
-  was not traced.
+- Setup at SS: -30.2 ps on the base tile and -55.2 ps on the narrow one,
+  both passing at TT and FF. The base's worst paths are the activation
+  inputs to `front_act`, clocked 92 ps before the register that the port
+  budgets count from; the narrow's run from the adder tree's operands,
+  clocked 113 ps after their capture, to its second adder. The ECO's path
+  steps (detoured buffers put back on their nets' lines, late launches
+  taken earlier) took them from -123.7 and -142.0 ps.
+- Flat timing across the levels: setup at SS -86.2 ps on the base (into the
+  front end) and -126.1 ps on the narrow (into `u_slice2` over an 81.6 fF
+  wire with no repeater), below the tile runs' own figures, which read the
+  partitions through their timing views; the differences were not traced.
+  Flat insertion delay at SS: 604.7 ps on the base and 605.2 ps on the
+  narrow (limit 595 ps), set by the partitions' trunks and the route's
+  20.8 ps over the tree stage.
+- `make signoff` was run in a build whose partitions are release_02's, not
+  from a clean clone.
 - The tiles' `--release` and `--record` runs, which need a passing run.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst; seven of
