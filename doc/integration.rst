@@ -109,16 +109,21 @@ insertion delays from the ``clk`` pin.
      - 509.5
      - 604.7
      - 95.2
+   * - TT
+     - 392.3
+     - 459.9
+     - 67.5
    * - FF
      - 325.7
      - 383.0
      - 57.3
 
 The specification allows 595 ps of insertion delay and 100 ps of skew.
-The base tile misses the insertion delay at SS and meets the rest; TT was not
-run. At FF the earliest register is ``u_label.count[1]_reg``, which the ECO
-clocks three delay buffers earlier than the tree stage did. Its latest register at SS is ``u_result_fifo.entry[1360]_reg`` and its
-earliest ``u_slice2/g_side[0].u_side.write_address[5]_reg``. The chip should take
+The base tile misses the insertion delay at SS and meets the rest. Its
+latest register at SS is ``u_result_fifo.entry[1360]_reg`` and its earliest
+``u_slice2/g_side[0].u_side.write_address[5]_reg``. At FF the earliest is
+``u_label.count[1]_reg``, which the ECO clocks three delay buffers earlier
+than the tree stage did. The chip should take
 these flat figures, not the figures of one level's timer, for ``clk``.
 
 The timing views give the chip's timer a clock tree path on each clock pin,
@@ -143,8 +148,7 @@ partitions' abstracts and carry no on-chip variation derate.
 
 ``tests/flat_timing.sh --views`` holds these paths to flat timing at each
 corner in func mode. It held release_02's views within 2.3 ps at SS, TT and
-FF; it was not run on route_tile_16's or route_tile_17's. route_tile_17's
-views give the same clock tree paths as route_tile_16's, to 0.1 ps. The partitions' own views
+FF, and route_tile_17's base views within 2.6 ps. The partitions' own views
 give paths 5 to 11 ps shorter than flat timing at their registers, which the
 script reports without a bar.
 

@@ -166,16 +166,30 @@ the ECO launched two steps earlier (route_tile_16: -169.9 ps on the same
 path). Its INVx5 ``_38190_`` drives 81.6 fF of wire to ``u_slice2/w_valid``,
 and the slice's input buffer behind that pin takes 440.4 ps. The pin has no
 repeater, and the tile's run, which reads the slice through its timing view,
-lists no slew miss there. The difference from its -55.2 ps was not traced.
+lists no slew miss there.
 
 The base's flat setup miss starts at ``front_act[93]_reg`` in the top. There
 the tile's INVx1 ``_26462_`` drives 17.1 fF to the front end's pin, with a slew
 of 220 ps, and the front end's input buffer then takes 104.6 ps. The tile's
 own run reads the front end through its timing view and gives -30.2 ps at its
-worst endpoint. The view's arc at that pin was not read, so the difference is
-not traced. Under route_tile_16 the flat worst was the label count's path at
+worst endpoint.
+
+Both differences come from the partitions' timing views. Every setup and
+hold time in them is one value (568 in the front end's view at SS, 688 in
+the slice's; ``w_valid``'s setup time is 205.8 ps rise), whatever slew
+reaches the pin. So the tile's runs time the wire to the pin but not what
+its slew does to the partition's first stage. Flat timing times that stage
+at the slew the wire gives. The share of each difference that this accounts
+for was not computed. Under route_tile_16 the flat worst was the label count's path at
 -123.7 ps. At FF the earliest register is now ``u_label.count[1]_reg``
 (325.7 ps), and the skew there is 57.3 ps (route_tile_16: 56.2 ps).
+
+After ``make signoff``, the same script with ``--views build --corner SS
+--corner TT --corner FF`` held the base's new timing views to flat timing.
+Their clock tree paths agree within 2.6 ps at every corner (12 view items
+pass), and the run gave 135 items passed, 3 failed: the SS setup and
+insertion misses above. At TT it gives setup +134.9 ps, hold +11.3 ps,
+insertion 459.9 ps and skew 67.5 ps.
 
 IR drop summed over the levels: VDD 1.540%, VSS 1.579% (``tests/ir_sum.py``).
 The tile's own drop is 1.055% on VDD. Its power is 195.7 mW at TT with the
@@ -248,8 +262,9 @@ Not run
 - ``make signoff`` from a clean clone. This run is ``make signoff`` in a build
   folder whose partitions are release_02's.
 - ``--release`` and ``--record`` on either tile revision, which miss setup.
-- Flat timing at TT, and ``tests/flat_timing.sh --views`` on the new views.
-- The front end's timing view at the pin of the base's flat miss.
+- Flat timing at TT on the narrow revision, and ``--views`` on its views.
+- A repeater on the two long nets into the partitions; each would be an
+  ECO on the routed database.
 
 .. image:: route_tile_17.png
    :width: 100%

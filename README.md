@@ -67,7 +67,7 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_17 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
 | Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows in route_tile_16, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_17 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by route_tile_17's `make signoff`, the partitions' in release_02; route_tile_17's views were not held to flat timing (`tests/flat_timing.sh --views` was not run) | route_tile_17 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by route_tile_17's `make signoff`, the partitions' in release_02; the base's held to flat timing within 2.6 ps at SS, TT and FF (`tests/flat_timing.sh --views`; the narrow's were not) | route_tile_17 |
 | Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 195.7 mW (narrow 195.1 mW) (estimates, typical-only SRAM views) | route_tile_17, partitions release_02 |
 
 ## Using it
@@ -134,7 +134,9 @@ Open (each miss is a row of `signoff/pending`):
 - Flat timing across the levels: setup at SS -86.2 ps on the base (into the
   front end) and -126.1 ps on the narrow (into `u_slice2` over an 81.6 fF
   wire with no repeater), below the tile runs' own figures, which read the
-  partitions through their timing views; the differences were not traced.
+  partitions through their timing views. Those views give each setup time
+  as one value, whatever slew reaches the pin, so only flat timing sees the
+  slew of those wires slow the partitions' input buffers.
   Flat insertion delay at SS: 604.7 ps on the base and 605.2 ps on the
   narrow (limit 595 ps), set by the partitions' trunks and the route's
   20.8 ps over the tree stage.
