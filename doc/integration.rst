@@ -148,7 +148,11 @@ partitions' abstracts and carry no on-chip variation derate.
 
 ``tests/flat_timing.sh --views`` holds these paths to flat timing at each
 corner in func mode. It held release_02's views within 2.3 ps at SS, TT and
-FF, and route_tile_17's base views within 2.6 ps. The partitions' own views
+FF, and route_tile_17's base views within 2.6 ps. The narrow revision's views
+of route_tile_17 miss by 5.4 ps on one item: at FF their earliest path on the
+falling edge is 333.0 ps, where flat timing gives 327.6 ps at
+``pending_builds[1]_reg``. A chip's hold check on the narrow tile at FF should
+take the flat figure. The partitions' own views
 give paths 5 to 11 ps shorter than flat timing at their registers, which the
 script reports without a bar.
 

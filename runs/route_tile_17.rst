@@ -191,6 +191,18 @@ pass), and the run gave 135 items passed, 3 failed: the SS setup and
 insertion misses above. At TT it gives setup +134.9 ps, hold +11.3 ps,
 insertion 459.9 ps and skew 67.5 ps.
 
+On the narrow revision (``--tile build/signoff/gemv_tile_narrow --views
+build/gemv_tile_narrow``, the same corners) the run gave 134 passed, 4 failed:
+the same three misses at SS, and one view item. At FF the view's earliest
+clock tree path on the falling edge is 333.0 ps, and flat timing gives
+327.6 ps at ``pending_builds[1]_reg``, which the ECO clocks three delay
+buffers earlier. That is 5.4 ps against the script's bound of 5 ps; the
+rising edge reads 321.5 against 316.9 ps and passes. So the narrow view
+overstates its earliest clock arrival at FF by up to 5.4 ps, which a chip's
+hold check would take as margin. Why the view misses that register was not
+traced. At TT the narrow gives setup +89.7 ps, hold +10.0 ps, insertion
+461.4 ps and skew 67.8 ps.
+
 IR drop summed over the levels: VDD 1.540%, VSS 1.579% (``tests/ir_sum.py``).
 The tile's own drop is 1.055% on VDD. Its power is 195.7 mW at TT with the
 bench's activity, an estimate on typical-only SRAM views.
@@ -262,7 +274,6 @@ Not run
 - ``make signoff`` from a clean clone. This run is ``make signoff`` in a build
   folder whose partitions are release_02's.
 - ``--release`` and ``--record`` on either tile revision, which miss setup.
-- Flat timing at TT on the narrow revision, and ``--views`` on its views.
 - A repeater on the two long nets into the partitions; each would be an
   ECO on the routed database.
 

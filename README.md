@@ -67,7 +67,7 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_17 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
 | Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows in route_tile_16, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_17 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by route_tile_17's `make signoff`, the partitions' in release_02; the base's held to flat timing within 2.6 ps at SS, TT and FF (`tests/flat_timing.sh --views`; the narrow's were not) | route_tile_17 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by route_tile_17's `make signoff`, the partitions' in release_02; held to flat timing at SS, TT and FF (`tests/flat_timing.sh --views`): the base's within 2.6 ps; the narrow's miss by 5.4 ps on one item, the earliest falling-edge clock path at FF (333.0 ps against 327.6 ps flat) | route_tile_17 |
 | Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 195.7 mW (narrow 195.1 mW) (estimates, typical-only SRAM views) | route_tile_17, partitions release_02 |
 
 ## Using it
@@ -142,6 +142,10 @@ Open (each miss is a row of `signoff/pending`):
   20.8 ps over the tree stage.
 - `make signoff` was run in a build whose partitions are release_02's, not
   from a clean clone.
+- The narrow revision's timing views give its earliest falling-edge clock
+  path at FF as 333.0 ps, where flat timing gives 327.6 ps at a register
+  that the ECO clocks earlier (5.4 ps against the 5 ps bound of
+  `tests/flat_timing.sh --views`); the cause was not traced.
 - The tiles' `--release` and `--record` runs, which need a passing run.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst; seven of
