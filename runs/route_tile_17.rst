@@ -164,13 +164,13 @@ insertion delay in shift mode.
 The narrow's flat setup miss starts at ``g_strip[2].u_far.valid_reg``, which
 the ECO launched two steps earlier (route_tile_16: -169.9 ps on the same
 path). Its INVx5 ``_38190_`` drives 81.6 fF of wire to ``u_slice2/w_valid``,
-and the slice's input buffer behind that pin takes 440.4 ps. The pin has no
+and the wire and the slice's input buffer behind that pin take 440.4 ps. The pin has no
 repeater, and the tile's run, which reads the slice through its timing view,
 lists no slew miss there.
 
 The base's flat setup miss starts at ``front_act[93]_reg`` in the top. There
 the tile's INVx1 ``_26462_`` drives 17.1 fF to the front end's pin, with a slew
-of 220 ps, and the front end's input buffer then takes 104.6 ps. The tile's
+of 220 ps, and the wire and the front end's input buffer take 104.6 ps. The tile's
 own run reads the front end through its timing view and gives -30.2 ps at its
 worst endpoint.
 
