@@ -3,24 +3,17 @@
 #
 # Detours
 # The route stage repairs setup and slews on global routes, and its buffers
-# for long wires follow the route that the net had then. In route_tile_16 the
-# narrow revision's worst path left u_label.count[1]_reg at x 13 um and came
-# back to the release decision's logic at x 65 um through wire13879 at
-# x 141, y 42 um: 259.5 um of wire beyond the straight line, 123 ps of the
-# path at SS after the ECO. Each buffer and inverter on a path that misses
-# setup at SS (functional mode) whose input's driver and output's loads lie
-# more than 40 um closer together than through the cell is put on the line
-# between them, at the same share of the way, and legalised with every other
-# cell locked. A trial on the narrow revision's routed database moved 15
-# cells, and setup on global routes went from -227.4 to -125.2 ps at SS
-# (TNS -35.0 to -4.1 ns).
+# for long wires follow the route that the net had then, which can take a
+# path far off the line between its registers. Each buffer and inverter on a
+# path that misses setup at SS (functional mode) whose input's driver and
+# output's loads lie more than 40 um closer together than through the cell is
+# put on the line between them, at the same share of the way, and legalised
+# with every other cell locked.
 #
 # Late launches
 # The tree stage delays each leaf that arrives early against the top's 80th
 # percentile (clkdelay_branch*, flow/gemv_tile/cts_steps.tcl). Some of those
-# registers then launch the paths that miss setup: u_label.count sits at
-# 571 ps at SS behind five delay buffers, and feeds the weight skid's gate
-# enables, whose gates are clocked at about 440 ps. A register that launches
+# registers then launch the paths that miss setup. A register that launches
 # a setup miss at SS and is driven through such a chain is taken off the
 # chain's last buffers, one 17 ps step for each, up to the miss, as long as
 # its own data input keeps 10 ps of setup slack on the extracted parasitics

@@ -5,16 +5,13 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/gate_guard.tcl
 
 # hold and slews on the routed tile
-# The routed tile of route_tile_07 missed hold by 49.8 ps at FF on weight
-# inputs, had 20 slews over the limit and 10 router markers. The ECO repairs
-# hold and slews on the extracted layout, which also sends the markers' nets
-# back to the router. The repairs build from global routes, so every net is
-# routed globally first.
+# The ECO repairs hold and slews on the extracted layout, which also sends
+# the router's markers' nets back to the router. The repairs build from global
+# routes, so every net is routed globally first.
 # Setup is repaired on global routes in the route stage (route_steps.tcl),
-# not here. The ECO's setup repair resized some 900 routed cells and sent
-# 1,500 to 2,500 nets back to the router, which routed them round the crowded
-# junctions: setup went from -351.0 to -967.2 ps at SS on route_tile_15 and
-# from -702.3 to -1,018.2 ps in release_02.
+# not here: a setup repair on the routed tile resizes hundreds of routed cells
+# and sends thousands of nets back to the router, which routes them round the
+# crowded junctions and loses more than the repair gains.
 set eco_repair 1
 set eco_setup_repair 0
 set eco_design_repair 1
@@ -23,8 +20,7 @@ set eco_limits {-max_iterations 1000}
 
 # electrical repair margins
 # The repair builds on global routes, which read a routed net shorter than its
-# wires, so it takes the route stage's margins. Without them a test enable
-# buffered by the ECO 204 um from its pin read 327.2 ps at SS (route_tile_14).
+# wires, so it takes the route stage's margins.
 rename ::repair_design ::repair_design_plain
 proc ::repair_design {args} {
   if {"-slew_margin" ni $args} {
@@ -37,12 +33,10 @@ proc ::repair_design {args} {
 # As in the route stage, the router runs at 7 threads whatever THREADS says,
 # so that its rounds repeat at one count.
 # The ECO routes again in the same session when the router stops on a pin
-# without an access point (DRT-1231, flow/eco.tcl). In release_02 it did so
-# twice, and the third run's report listed 1,505 markers, 723 of them shorts,
-# none of which the written database holds: the router's checker, reading
-# that database afresh, found 630 other markers and no short
-# (tools/router_check.tcl), and sign-off none. A run after such a stop is
-# therefore flagged, and its markers are to be read from the database.
+# without an access point (DRT-1231, flow/eco.tcl). The marker report of such
+# a later run can name wires that the written database does not hold, so the
+# run is flagged, and its markers are read from the database
+# (tools/router_check.tcl).
 set eco_router_runs 0
 rename ::detailed_route ::detailed_route_at_threads
 proc ::detailed_route {args} {

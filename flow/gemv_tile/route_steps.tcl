@@ -9,30 +9,24 @@
 set route_layer_adjustments {M2 0.35 M3 0.25 M4-M7 0.15}
 
 # overflow bound
-# What those 74 left lay in one place, where the activation bus to the front
+# Overflows left by the global route lie where the activation bus to the front
 # end's west pins leaves the middle channel beside the adder tree's logic.
-# The detailed router is given up to 100 such overflows to resolve; whatever it
-# leaves is read in its markers and at sign-off. With the release decision's
-# registers together at the middle channel's west end and spine stops every
-# 60 um (place_steps.tcl, cts_steps.tcl), the global route left 0 overflows
-# on the base and 3 on the narrow revision (route_tile_15).
+# The detailed router is given up to 100 of them to resolve; whatever it
+# leaves is read in its markers and at sign-off.
 set route_overflow_limit 100
 
 # repairs on global routes
 # Global routes take the top's nets round the partitions and through the
-# channels, and read slews of up to 2.3 ns on nets that placement had short.
-# Slews and loads are repaired on them with margins. Setup and hold are
-# repaired here too, so that the detailed router routes the repaired netlist
-# once: an ECO's setup repair on the routed tile rerouted 2,485 nets round the
-# crowded junctions and took setup from -702.3 to -1,018.2 ps at SS
-# (release_02), whereas repair on these routes took the routed tile to
-# -158.6 ps (route_tile_15). The flow's own repair (route.tcl) runs only on a
-# route without overflows, so the tile takes its own, whatever the overflow.
-# Hold is repaired to a margin of 15 ps, as the partitions take it, which took
-# 28 hold buffers on route_tile_15's tree and left the routed tile 20.2 ps
-# short at FF for the ECO. At 25 ps 7,896 endpoints, nearly every register
-# with its scan link, fell under the margin at FF. The clock-gate enable paths are held from hold repair
-# as in the tree stage (gate_guard.tcl).
+# channels, and read slews far over the limit on nets that placement had
+# short. Slews and loads are repaired on them with margins. Setup and hold
+# are repaired here too, so that the detailed router routes the repaired
+# netlist once and the ECO need not send repaired nets back to it, which
+# routes them round the crowded junctions. The flow's own repair (route.tcl)
+# runs only on a route without overflows, so the tile takes its own, whatever
+# the overflow. Hold is repaired to a margin of 15 ps, as the partitions take
+# it; at 25 ps nearly every register with its scan link falls under the
+# margin at FF. The clock-gate enable paths are held from hold repair as in
+# the tree stage (gate_guard.tcl).
 source $::env(FLOW_DIR)/$::env(LEVEL)/gate_guard.tcl
 set route_setup_margin 5
 set route_hold_margin 15
