@@ -112,7 +112,10 @@ pins-narrow: $(NARROW_TILE)/final.def
 # The tile's are written from its own layout. The partitions are the base's,
 # not re-hardened for it, so their views are the base's files.
 $(eval $(call handoff_rules,narrow,$(NARROW_TILE),$(TOP)))
+narrow_view_files := $(filter-out $(base_view_files),$(view_files))
 narrow_partition_views = $(foreach p,$(PARTITIONS),$(addprefix $(VIEWS_DIR)/narrow/$(p)/$(p),.gds .lef _ss.lib _tt.lib _ff.lib .v \
   .spef _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc))
 $(foreach file,$(narrow_partition_views),$(eval $(call copy_rule,$(file),$(subst /narrow/,/base/,$(file)))))
+.PHONY: views-narrow
+views-narrow: $(narrow_view_files) $(narrow_partition_views)
 views: $(view_files) $(narrow_partition_views)

@@ -52,8 +52,12 @@ signoff-$(TOP): signoff-build $(addprefix signoff-,$(PARTITIONS))
 	$(call record_run,$(TOP))
 
 # project checks across the levels
+# Flat timing also holds each revision's hand-off timing views to it, at
+# every corner.
+flat_corners = --corner SS --corner TT --corner FF
+
 signoff-flat-timing: $(addprefix signoff-,$(signoff_levels))
-	$(call record_step,flat-timing,bash tests/flat_timing.sh)
+	$(call record_step,flat-timing,bash tests/flat_timing.sh --views $(VIEWS_DIR)/base $(flat_corners))
 
 signoff-ir-sum: $(addprefix signoff-,$(signoff_levels))
 	$(call record_step,ir-sum,$(PYTHON) tests/ir_sum.py)
@@ -78,25 +82,30 @@ signoff-floorplan: signoff-build
 	$(call record_step,floorplan,$(floorplan_check))
 
 # narrow revision
-# It starts from the base's placed tile, so it is built by a make of its own
-# once the base stands, and its run follows the tile's.
-narrow_build = $(MAKE) --no-print-directory THREADS=$(THREADS) narrow
+# It starts from the base's placed tile, so it is built with its hand-off
+# views by a make of its own once the base's placement and the partitions
+# stand, beside the base's later stages. Its run follows the tile's.
+narrow_build = $(MAKE) --no-print-directory THREADS=$(THREADS) narrow views-narrow
 
-signoff-narrow-build: signoff-build
+signoff-narrow-build: $(BASE_TILE)/4_place.odb $(BASE_TILE)/4_place.sdc $(BASE_TILE)/1_synth.v \
+  $(abstract_views) $(partition_chains) $(partition_gds) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_typ.lib) \
+  $(filter $(foreach p,$(PARTITIONS),$(VIEWS_DIR)/base/$(p)/%),$(base_view_files)) \
+  | signoff-start
 	$(call record_step,narrow-build,$(narrow_build))
 
 signoff-gemv_tile_narrow: signoff-narrow-build signoff-$(TOP)
 	$(call record_run,gemv_tile_narrow)
 
-signoff-narrow-pins: signoff-narrow-build
+signoff-narrow-pins: signoff-narrow-build signoff-build
 	$(call record_step,narrow-pins,$(narrow_pins))
 
 # The narrow revision's tile is timed flat with the same partition layouts, and
 # its chains are shifted through the same partition netlists.
 signoff-narrow-flat-timing: signoff-gemv_tile_narrow $(addprefix signoff-,$(PARTITIONS))
-	$(call record_step,narrow-flat-timing,bash tests/flat_timing.sh --tile $(SIGNOFF_DIR)/gemv_tile_narrow --work $(BUILD)/flat_narrow)
+	$(call record_step,narrow-flat-timing,bash tests/flat_timing.sh --tile $(SIGNOFF_DIR)/gemv_tile_narrow --work $(BUILD)/flat_narrow \
+	  --views $(VIEWS_DIR)/narrow $(flat_corners))
 
-signoff-narrow-scan: signoff-narrow-build
+signoff-narrow-scan: signoff-narrow-build signoff-build
 	$(call record_step,narrow-scan,$(PYTHON) tests/scan/run.py $(TOP) --netlist $(NARROW_TILE)/final.v \
 	  --chains $(NARROW_TILE)/scan_chains.txt --work $(BUILD)/scan/gemv_tile_narrow \
 	  $(foreach partition,$(PARTITIONS),--partition $(BUILD)/$(partition)/final.v))

@@ -403,7 +403,7 @@ proc view_paths {file} {
   return $paths
 }
 
-set view [dict get {SS slow TT typ FF fast} $corner]
+set view [string tolower $corner]
 set entries [list gemv_tile {} [lmap clock [all_clocks] {get_name $clock}]]
 foreach instance [lsort [dict keys $partitions]] {
   lappend entries [dict get $partitions $instance] $instance clk
