@@ -83,11 +83,12 @@ signoff-floorplan: signoff-build
 
 # narrow revision
 # It starts from the base's placed tile, so it is built with its hand-off
-# views by a make of its own once the base's placement and the partitions
-# stand, beside the base's later stages. Its run follows the tile's.
+# views by a make of its own once the base's placement, its scan chains (which
+# the narrow's floorplan compares with its own) and the partitions stand,
+# beside the base's later stages. Its run follows the tile's.
 narrow_build = $(MAKE) --no-print-directory THREADS=$(THREADS) narrow views-narrow
 
-signoff-narrow-build: $(BASE_TILE)/4_place.odb $(BASE_TILE)/4_place.sdc $(BASE_TILE)/1_synth.v \
+signoff-narrow-build: $(BASE_TILE)/4_place.odb $(BASE_TILE)/4_place.sdc $(BASE_TILE)/1_synth.v $(BASE_TILE)/scan_chains.txt \
   $(abstract_views) $(partition_chains) $(partition_gds) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_typ.lib) \
   $(filter $(foreach p,$(PARTITIONS),$(VIEWS_DIR)/base/$(p)/%),$(base_view_files)) \
   | signoff-start
