@@ -13,7 +13,9 @@ The tile's figures below come from route_tile_17 (runs/route_tile_17.rst),
 which built both revisions by make at commit 3f98fd0 on the partitions of
 release 1.0 (commit 9480a80, release run release_02, runs/release_02.rst),
 and signed them off by one ``make signoff``. The partitions' figures come
-from release_02. The partitions are signed off. Neither revision of the tile
+from release_02. A clean release run, release_03 (runs/release_03.rst), gave
+the partitions again but a tile whose ECO leaves router markers at
+``u_slice0``'s west edge, so route_tile_17 stays the layout of record. The partitions are signed off. Neither revision of the tile
 is: each passes every sign-off check but setup at SS, which the base misses by
 30.2 ps and the narrow revision by 55.2 ps. Flat timing across the levels
 misses setup at SS by 86.2 and 126.1 ps, and its insertion delay at SS is
@@ -146,13 +148,11 @@ partitions' abstracts and carry no on-chip variation derate.
      - 55.7 to 63.3
      - 44.3 to 50.5
 
-``tests/flat_timing.sh --views`` holds these paths to flat timing at each
-corner in func mode. It held release_02's views within 2.3 ps at SS, TT and
-FF, and route_tile_17's base views within 2.6 ps. The narrow revision's views
-of route_tile_17 miss by 5.4 ps on one item: at FF their earliest path on the
-falling edge is 333.0 ps, where flat timing gives 327.6 ps at
-``pending_builds[1]_reg``. A chip's hold check on the narrow tile at FF should
-take the flat figure. The partitions' own views
+``tests/flat_timing.sh --views``, a step of ``make signoff`` for each
+revision, holds these paths to flat timing at each corner in func mode. It
+holds route_tile_17's views of both revisions within 2.6 ps at SS, TT and FF;
+the narrow revision's were written again from route_tile_17's final database
+(runs/release_03.rst, Views). The partitions' own views
 give paths 5 to 11 ps shorter than flat timing at their registers, which the
 script reports without a bar.
 
@@ -383,7 +383,8 @@ Revisions
      - the same order, heights and layer, at the new east edge
    * - Runs
      - route_tile_16: route; route_tile_17: ECO, finish, sign-off, views
-     - route_tile_16: route; route_tile_17: ECO, finish, sign-off, views
+     - route_tile_16: route; route_tile_17: ECO, finish, sign-off; views
+       written again from route_tile_17's final database
    * - Setup at SS, hold at FF
      - -30.2 ps (flat -86.2 ps), hold +8.4 ps, at sign-off
      - -55.2 ps (flat -126.1 ps), hold +6.9 ps, at sign-off
@@ -409,9 +410,12 @@ Views
 -----
 
 ``make views`` writes the views of each revision and level into
-``build/views/<revision>/<level>/``. Those of every level and both revisions
-were written by ``make views`` in release_02; the tile's of both revisions
-were written again by route_tile_17's ``make signoff``.
+``build/views/<revision>/<level>/``, and ``make signoff`` writes them too.
+The partitions' were written in release_02, the base tile's by
+route_tile_17's ``make signoff``, and the narrow tile's again from
+route_tile_17's final database by the same scripts, after that run had left
+the narrow's folder as an earlier layout had written it
+(runs/release_03.rst, Views).
 
 .. list-table::
    :header-rows: 1

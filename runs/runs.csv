@@ -123,3 +123,11 @@ route_tile_17,gemv_tile,eco,-29.1,-599.2,8.4,,0,,,"route_tile_16's routed databa
 route_tile_17,gemv_tile,signoff,-30.2,,,,0,5757.9,25455,"make signoff: SIGNOFF OPEN, 28 passed (slack, record open); setup at SS only (71 endpoints); flat setup -86.2 ps, insertion 604.7 ps, skew 95.2 ps at SS"
 route_tile_17,gemv_tile_narrow,eco,-55.2,-3438.5,6.9,,0,,,"route_tile_16's routed database; ECO path steps (11 detoured cells, 8 registers earlier), hold and slews, last pass"
 route_tile_17,gemv_tile_narrow,signoff,-55.2,,,,0,,25455,"make signoff: SIGNOFF OPEN, 29 passed (slack, record open); setup at SS only (168 endpoints); flat setup -126.1 ps, insertion 605.2 ps, skew 96.2 ps at SS"
+release_03,gemv_slice,signoff,31.2,0.0,4.7,0,0,,28305,"make signoff from a clean clone (2468c64, THREADS=5); SIGNOFF PASS (27 checks); every stage gave release_02's flow figures"
+release_03,gemv_front,signoff,10.3,0.0,6.7,0,0,,34036,"make signoff from a clean clone (2468c64, THREADS=5); SIGNOFF PASS (27 checks); every stage gave release_02's flow figures"
+release_03,gemv_tile,route,-129.7,-3911.7,3.4,0,0,,43492,"route from the same tree as route_tile_16, whose route gave TNS -3,915.2 ps and hold +3.0 ps: not repeatable to the bit"
+release_03,gemv_tile,eco,-29.9,-625.9,8.0,,2,,,"the same path steps as route_tile_17; the last pass leaves 2 router markers (M6 spacing, eco_slew_net_34 against u_slice0's west edge)"
+release_03,gemv_tile,signoff,-31.7,,8.0,,1,,25455,"SIGNOFF FAIL: 26 passed; routing fails on one M6 spacing marker at u_slice0's west edge; slack (setup at SS, 76 endpoints) and record open; flat setup -85.3 ps, insertion 604.6 ps, skew 95.1 ps at SS; views within 2.6 ps"
+release_03,gemv_tile_narrow,route,-209.6,-41883.4,0.3,3,1,,42968,"narrow build beside the base's route and ECO; route_tile_16's gave TNS -42,086.8 ps"
+release_03,gemv_tile_narrow,eco,-55.2,-3452.3,4.8,,2,,,"the same path steps as route_tile_17; the last pass leaves 2 router markers (M4 spacing, net15514 against u_slice0's west edge)"
+release_03,gemv_tile_narrow,signoff,-55.2,,4.8,,1,,25455,"SIGNOFF FAIL: 27 passed; routing fails on one M4 spacing marker at u_slice0's west edge; slack (setup at SS, 167 endpoints) and record open; flat setup -129.8 ps, insertion 605.3 ps, skew 96.3 ps at SS; views within 2.6 ps"

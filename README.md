@@ -18,7 +18,13 @@ The layout of record is route_tile_17 (runs/route_tile_17.rst). Both
 revisions of the tile were built by make at commit 3f98fd0 and signed off by
 one `make signoff` in that build. The partitions are those of release 1.0
 (commit 9480a80, release run release_02, runs/release_02.rst), whose stages
-make kept since their inputs are unchanged. Every tile figure below comes from
+make kept since their inputs are unchanged. A clean release run from RTL,
+release_03 (runs/release_03.rst), gave the partitions again to the last
+figure but not the tile: its route differs slightly, and each revision's ECO
+ends with two router markers at `u_slice0`'s west edge, on which sign-off's
+routing check fails (one spacing marker in each revision; drc and lvs pass).
+route_tile_17 therefore stays the layout of record, as the best routed
+database. Every tile figure below comes from
 route_tile_17 and every partition figure from release_02 unless a row names
 another run. The front end and the slice are signed off: `SIGNOFF PASS` in
 release_02, again with `--release`, and again in route_tile_17's
@@ -67,7 +73,7 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_17 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
 | Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows in route_tile_16, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_17 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | both tile revisions' written by route_tile_17's `make signoff`, the partitions' in release_02; held to flat timing at SS, TT and FF (`tests/flat_timing.sh --views`): the base's within 2.6 ps; the narrow's miss by 5.4 ps on one item, the earliest falling-edge clock path at FF (333.0 ps against 327.6 ps flat) | route_tile_17 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, every hardened level | the base tile's written by route_tile_17's `make signoff`, the narrow's written again from route_tile_17's final database by the same scripts (runs/release_03.rst, Views), the partitions' in release_02; held to flat timing at SS, TT and FF (`tests/flat_timing.sh --views`, a step of `make signoff`): the base's within 2.6 ps, the narrow's within 2.6 ps | route_tile_17 |
 | Power (TT, bench activity) | reported | slice 32.7 mW, front end 36.8 mW, tile 195.7 mW (narrow 195.1 mW) (estimates, typical-only SRAM views) | route_tile_17, partitions release_02 |
 
 ## Using it
@@ -83,7 +89,7 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `make synth` | Synthesis of every level to `build/<level>/1_synth.v` |
 | `make place` | Floorplan, power grid and placement of every level, partition abstracts |
 | `make gds` | Every level through its tree, route, ECO and finish stages to `build/<level>/final.gds`, with the partitions' routed views |
-| `make signoff` | `make gds`, then the `signoff` command on every level of both revisions and the project's own checks (flat timing, summed IR drop, SLVT share, scan shift, four-state reset, floorplan; flat timing, scan shift and floorplan of the narrow revision too). Ends on `N passed, N failed`; logs in `build/signoff/steps` |
+| `make signoff` | `make gds` and the hand-off views of both revisions, then the `signoff` command on every level of both revisions and the project's own checks (flat timing with the views held to it at SS, TT and FF, summed IR drop, SLVT share, scan shift, four-state reset, floorplan; flat timing, views, scan shift and floorplan of the narrow revision too). Ends on `N passed, N failed`; logs in `build/signoff/steps` |
 | `make views` | The hand-off views of every level in `build/views/<revision>/<level>` |
 | `make narrow` | The narrow revision, from the base's placed tile, to `build/gemv_tile_narrow/gemv_tile/final.gds`; `make pins-narrow` compares its pins with the base's |
 | `bash tb/run.sh [test]` | The tile bench in Verilator; `ROWS=16 bash tb/run.sh rows` builds the bench and the design at 16 rows a slice for the directed run `+test=rows` |
@@ -93,10 +99,13 @@ Make a `build/` link to a folder outside the checkout before a long run. Every
 stage is redone only when the content of its inputs changes. `THREADS` (8 by
 default) sets the stages' thread count and enters their digests; the tile's
 detailed router always runs at 7 threads. A level's sign-off run takes
-`SIGNOFF_THREADS_<level>` threads where that is set. The release run used
-`make -j3 THREADS=5 SIGNOFF_THREADS_gemv_slice=3 SIGNOFF_THREADS_gemv_front=3
-SIGNOFF_THREADS_gemv_tile=10 SIGNOFF_THREADS_gemv_tile_narrow=10 signoff`
-(runs/release_02.rst).
+`SIGNOFF_THREADS_<level>` threads where that is set. The last release run
+used `make -j4 THREADS=5 SIGNOFF_THREADS_gemv_slice=3
+SIGNOFF_THREADS_gemv_front=3 SIGNOFF_THREADS_gemv_tile=6
+SIGNOFF_THREADS_gemv_tile_narrow=6 signoff` (runs/release_03.rst). The
+tile's route stage is not repeatable to the bit at a fixed thread count: the
+same inputs gave route_tile_16 a setup TNS of -3.915 ns and release_03
+-3.912 ns.
 
 ## Layout of the repository
 
@@ -140,12 +149,13 @@ Open (each miss is a row of `signoff/pending`):
   Flat insertion delay at SS: 604.7 ps on the base and 605.2 ps on the
   narrow (limit 595 ps), set by the partitions' trunks and the route's
   20.8 ps over the tree stage.
-- `make signoff` was run in a build whose partitions are release_02's, not
-  from a clean clone.
-- The narrow revision's timing views give its earliest falling-edge clock
-  path at FF as 333.0 ps, where flat timing gives 327.6 ps at a register
-  that the ECO clocks earlier (5.4 ps against the 5 ps bound of
-  `tests/flat_timing.sh --views`); the cause was not traced.
+- The clean release run, release_03, does not give route_tile_17's tile:
+  its ECO's last pass leaves two router markers at `u_slice0`'s west edge
+  on each revision, and sign-off's routing check fails on one in each (M6
+  spacing on the base, M4 on the narrow). The ECO's last pass is to leave
+  no marker there, with another release run after it. route_tile_17's
+  `make signoff` ran in a build whose partitions are release_02's, which
+  release_03 gave again to the last figure.
 - The tiles' `--release` and `--record` runs, which need a passing run.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst; seven of
