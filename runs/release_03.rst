@@ -235,6 +235,9 @@ Since commit 8cae7d0 the narrow build of ``make signoff`` also makes
 gave the same: 135 passed and 3 failed, the SS setup and insertion misses,
 with all 12 view items within 2.6 ps.
 
+``signoff/pending`` lists the two routing markers as rows of their own,
+and gives release_03's figures beside route_tile_17's in the other rows.
+
 Which layout is of record
 -------------------------
 
@@ -261,5 +264,11 @@ Not run
 - A repair of the two router markers, which would be a change of the ECO's
   last pass and a layout of its own.
 
+The base tile's picture, from its final database, is runs/release_03.png,
+and the narrow revision's runs/release_03_narrow.png.
+
 .. image:: release_03.png
+   :width: 100%
+
+.. image:: release_03_narrow.png
    :width: 100%
