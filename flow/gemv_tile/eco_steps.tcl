@@ -46,7 +46,20 @@ proc ::detailed_route {args} {
     utl::warn FLW 109 "eco: router run $::eco_router_runs in this session; its marker report may name wires that the database does not hold, read them with tools/router_check.tcl"
   }
   ::detailed_route_at_threads {*}$args
+  set report_at [lsearch -exact $args -output_drc]
+  if {$report_at >= 0 && ![info exists ::eco_marker_route]} {
+    set ::eco_marker_route 1
+    set report [lindex $args [expr {$report_at + 1}]]
+    try {
+      eco_reroute_markers $report [list ::detailed_route {*}$args]
+    } finally {
+      unset ::eco_marker_route
+    }
+  }
 }
+
+# router markers: their nets are routed again
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco_markers.tcl
 
 # slew, hold and path steps
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_slew_hold.tcl
