@@ -1,15 +1,44 @@
 # router markers left by the ECO's routes
-# An ECO route can end with a marker that its last rounds never clear: a
-# wire end in the west strip, within spacing of u_slice0's west edge (an M6
-# stub of eco_slew_net_34 at y 213.8 and 220.5 um in the base, an M4 stub of
-# net15514 at y 227.4 um in the narrow revision, release_03). The router's
-# later rounds rip up and reroute only a small window round a marker, with
-# the net's entry and exit fixed at its border, and left these two for over
-# 60 rounds. Each signal net that such a marker names therefore loses all its
-# wires and is routed again from its global route, up to eco_marker_rounds
-# times. Markers that name no signal net are left as they are.
+# An ECO route can end with a marker that its last rounds never clear: in
+# release_03, a via on the vertical track nearest u_slice0's west edge, whose
+# landing on the horizontal layer below or above reaches within the wide-metal
+# spacing (72 nm) of the partition's obstruction (base: VIA67 of
+# eco_slew_net_34 on the M7 track at x 11.920 um, its M6 landing 53 nm from
+# the edge; narrow: VIA45 of net15514 on the M5 track at x 11.916 um, its M4
+# landing 61 nm from it). The wire on that track is itself legal, so the
+# router keeps the track; its later rounds left both markers for over 60
+# rounds. Routed again without its wires, eco_slew_net_34 still had one M6
+# spacing marker after 57 rounds (a trial on release_03's ECO database,
+# stopped there).
+# So for each marker between a signal net and a partition, the tracks of the
+# layers next to the marker's that run along the partition's nearest edge,
+# closer than 0.1 um to it, are blocked along the whole edge, each by an
+# obstruction of its wire's footprint (so that the next track stays at
+# minimum spacing). A window of 10 um round the marker was not enough: the
+# narrow's net15514 took its via to the first unblocked place on the same
+# track, 5.7 um further north (trial on release_03's ECO database). The nets
+# named by the markers, and any net whose wires the router's checker finds
+# against those obstructions, lose all their wires and are routed again from
+# their global routes, up to eco_marker_rounds times. The obstructions are
+# removed once the last round is done. Markers that name no signal net are
+# left as they are.
 if {![info exists eco_marker_rounds]} {
   set eco_marker_rounds 2
+}
+
+# The net of a name as a marker report gives it. Reports escape the brackets
+# of hierarchical names as the database holds them, and leave those of port
+# nets plain; a name found neither way is an error.
+proc eco_report_net {name report} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {"\\\[" "[" "\\\]" "]"} $name] \
+      [string map {"[" "\\\[" "]" "\\\]"} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  utl::error FLW 112 "eco: marker net $name of $report is not in the database"
 }
 
 # Signal nets named by the router's markers in a report written by
@@ -37,19 +66,16 @@ proc eco_marker_nets {report} {
       if {[string match -nocase "*congestion*" $type]} {
         continue
       }
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {![regexp {^net:(.+)$} $source -> name]} {
           continue
         }
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          utl::error FLW 112 "eco: marker net $name of $report is not in the database"
-        }
+        set net [eco_report_net $name $report]
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
           continue
         }
-        if {$name ni $nets} {
-          lappend nets $name
+        if {[$net getName] ni $nets} {
+          lappend nets [$net getName]
         }
       }
     }
@@ -73,25 +99,213 @@ proc eco_marker_count {report} {
   return $count
 }
 
-# Routes again, with router_command, the nets that the markers of report
-# name, each without any of its old wires, until no marker names a signal net
-# or eco_marker_rounds are spent. Returns the markers left.
-proc eco_reroute_markers {report router_command} {
+# Entries of a marker report: type, layer, bounding box (database units),
+# and the instances and nets that the sources name. Congestion entries are
+# left out.
+proc eco_marker_entries {report} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= $::eco_marker_rounds} {incr round} {
-    set names [eco_marker_nets $report]
-    if {$names eq {}} {
-      break
+  set dbu [$block getDbUnitsPerMicron]
+  set entries {}
+  if {![file exists $report]} {
+    return $entries
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set entry {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      if {$entry ne {}} {
+        lappend entries $entry
+      }
+      set entry [dict create type $type insts {} nets {} box {} layer {}]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^inst:(.+)$} $source -> name]} {
+          dict lappend entry insts $name
+        } elseif {[regexp {^net:(.+)$} $source -> name]} {
+          dict lappend entry nets $name
+        }
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      dict set entry box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      dict set entry layer $layer
+    } elseif {[regexp {^\s*(comment|bbox)} $line] || [string trim $line] eq ""} {
+      continue
+    } else {
+      utl::error FLW 115 "eco: unread line in $report: $line"
     }
-    foreach name $names {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  }
+  if {$entry ne {}} {
+    lappend entries $entry
+  }
+  set markers {}
+  foreach entry $entries {
+    if {[string match -nocase "*congestion*" [dict get $entry type]]} {
+      continue
+    }
+    if {[llength [dict get $entry box]] != 4} {
+      utl::error FLW 116 "eco: a marker of $report has no bounding box"
+    }
+    lappend markers $entry
+  }
+  return $markers
+}
+
+# Obstructions on the tracks along the partition edge nearest to a marker.
+proc eco_edge_obstructions {inst marker blocked_name} {
+  upvar 1 $blocked_name blocked
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.1 * $dbu)}]
+  lassign [dict get $marker box] mx0 my0 mx1 my1
+  set box [$inst getBBox]
+  set gaps [dict create \
+    west [expr {[$box xMin] - $mx1}] east [expr {$mx0 - [$box xMax]}] \
+    south [expr {[$box yMin] - $my1}] north [expr {$my0 - [$box yMax]}]]
+  set side ""
+  dict for {name gap} $gaps {
+    if {$gap >= 0 && $gap <= $reach && ($side eq "" || $gap < [dict get $gaps $side])} {
+      set side $name
+    }
+  }
+  if {$side eq ""} {
+    return {}
+  }
+  if {[list [$inst getName] $side [dict get $marker layer]] in $blocked} {
+    return {}
+  }
+  lappend blocked [list [$inst getName] $side [dict get $marker layer]]
+  set marker_layer [$tech findLayer [dict get $marker layer]]
+  if {$marker_layer eq "NULL" || [$marker_layer getType] ne "ROUTING"} {
+    return {}
+  }
+  set level [$marker_layer getRoutingLevel]
+  set direction [expr {$side in {west east} ? "VERTICAL" : "HORIZONTAL"}]
+  set obstructions {}
+  foreach neighbour [list [expr {$level - 1}] [expr {$level + 1}]] {
+    set layer [$tech findRoutingLayer $neighbour]
+    if {$layer eq "NULL" || [$layer getDirection] ne $direction} {
+      continue
+    }
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      continue
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    if {$direction eq "VERTICAL"} {
+      set tracks [$grid getGridX]
+      set low [$box yMin]
+      set high [$box yMax]
+    } else {
+      set tracks [$grid getGridY]
+      set low [$box xMin]
+      set high [$box xMax]
+    }
+    foreach track $tracks {
+      switch $side {
+        west  { set gap [expr {[$box xMin] - ($track + $half)}] }
+        east  { set gap [expr {($track - $half) - [$box xMax]}] }
+        south { set gap [expr {[$box yMin] - ($track + $half)}] }
+        north { set gap [expr {($track - $half) - [$box yMax]}] }
+      }
+      if {$gap <= 0 || $gap >= $reach} {
+        continue
+      }
+      if {$direction eq "VERTICAL"} {
+        set obstruction [odb::dbObstruction_create $block $layer \
+          [expr {$track - $half}] $low [expr {$track + $half}] $high]
+      } else {
+        set obstruction [odb::dbObstruction_create $block $layer \
+          $low [expr {$track - $half}] $high [expr {$track + $half}]]
+      }
+      lappend obstructions $obstruction
+      utl::info FLW 117 [format "eco: track of %s at %.3f um blocked along %s's %s edge, %.3f to %.3f um" \
+        [$layer getName] [expr {double($track) / $dbu}] [$inst getName] $side \
+        [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+    }
+  }
+  return $obstructions
+}
+
+# Signal nets whose wires the router's checker finds against the
+# obstructions.
+proc eco_obstruction_nets {obstructions report} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach obstruction $obstructions {
+    set box [$obstruction getBBox]
+    file delete $report
+    drt::check_drc -box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] -output_file $report
+    foreach entry [eco_marker_entries $report] {
+      foreach name [dict get $entry nets] {
+        set net [eco_report_net $name $report]
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getName] ni $names} {
+          lappend names [$net getName]
+        }
       }
     }
-    utl::info FLW 113 "eco: [eco_marker_count $report] router markers; round $round routes [llength $names] nets again without their wires: [join $names { }]"
-    file delete $report
-    uplevel #0 $router_command
+  }
+  return $names
+}
+
+# Routes again, with router_command, the nets that the markers of report
+# name, each without any of its old wires and with the tracks along the
+# partition edge nearest each marker blocked, until no marker names a signal
+# net or eco_marker_rounds are spent. The obstructions stand through every
+# round and are removed after the last. Returns the markers left.
+proc eco_reroute_markers {report router_command} {
+  set block [ord::get_db_block]
+  set obstructions {}
+  set blocked {}
+  try {
+    for {set round 1} {$round <= $::eco_marker_rounds} {incr round} {
+      set names [eco_marker_nets $report]
+      if {$names eq {}} {
+        break
+      }
+      set added {}
+      foreach marker [eco_marker_entries $report] {
+        if {[dict get $marker nets] eq {}} {
+          continue
+        }
+        foreach name [dict get $marker insts] {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\[" "[" "\\]" "]"} $name]]
+          }
+          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend added {*}[eco_edge_obstructions $inst $marker blocked]
+          }
+        }
+      }
+      lappend obstructions {*}$added
+      set count [eco_marker_count $report]
+      if {$added ne {}} {
+        foreach name [eco_obstruction_nets $added $report.blocked] {
+          if {$name ni $names} {
+            lappend names $name
+          }
+        }
+      }
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 118 "eco: no net $name to route again"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::info FLW 113 "eco: $count router markers; round $round blocks [llength $added] more tracks ([llength $obstructions] in all) and routes [llength $names] nets again without their wires: [join $names { }]"
+      file delete $report
+      uplevel #0 $router_command
+    }
+  } finally {
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
   set left [eco_marker_count $report]
   utl::info FLW 114 "eco: $left router markers left after the marker rounds"
