@@ -13,10 +13,12 @@ The tile's figures below come from route_tile_17 (runs/route_tile_17.rst),
 which built both revisions by make at commit 3f98fd0 on the partitions of
 release 1.0 (commit 9480a80, release run release_02, runs/release_02.rst),
 and signed them off by one ``make signoff``. The partitions' figures come
-from release_02. A clean release run, release_03 (runs/release_03.rst), gave
-the partitions again but a tile whose ECO leaves router markers at
-``u_slice0``'s west edge, so route_tile_17 stays the layout of record. The partitions are signed off. Neither revision of the tile
-is: each passes every sign-off check but setup at SS, which the base misses by
+from release_02. The last clean release run, release_04
+(runs/release_04.rst), gave the partitions again and both revisions of the
+tile with routing, drc and lvs clean, within 0.8 ps of route_tile_17's setup
+and hold at sign-off; route_tile_17 stays the layout of record, as the best
+routed database by those 0.8 ps. The partitions are signed off. Neither
+revision of the tile is: each passes every sign-off check but setup at SS, which the base misses by
 30.2 ps and the narrow revision by 55.2 ps. Flat timing across the levels
 misses setup at SS by 86.2 and 126.1 ps, and its insertion delay at SS is
 604.7 and 605.2 ps against 595 (Revisions).

@@ -131,3 +131,11 @@ release_03,gemv_tile,signoff,-31.7,,8.0,,1,,25455,"SIGNOFF FAIL: 26 passed; rout
 release_03,gemv_tile_narrow,route,-209.6,-41883.4,0.3,3,1,,42968,"narrow build beside the base's route and ECO; route_tile_16's gave TNS -42,086.8 ps"
 release_03,gemv_tile_narrow,eco,-55.2,-3452.3,4.8,,2,,,"the same path steps as route_tile_17; the last pass leaves 2 router markers (M4 spacing, net15514 against u_slice0's west edge)"
 release_03,gemv_tile_narrow,signoff,-55.2,,4.8,,1,,25455,"SIGNOFF FAIL: 27 passed; routing fails on one M4 spacing marker at u_slice0's west edge; slack (setup at SS, 167 endpoints) and record open; flat setup -129.8 ps, insertion 605.3 ps, skew 96.3 ps at SS; views within 2.6 ps"
+release_04,gemv_slice,signoff,14.8,0.0,4.7,0,0,,28305,"make signoff from a clean clone (a004ce6 to 94808b5, THREADS=5); SIGNOFF PASS (27 checks); every stage gave release_02's flow figures"
+release_04,gemv_front,signoff,2.3,0.0,6.7,0,0,,34036,"make signoff from a clean clone (a004ce6 to 94808b5, THREADS=5); SIGNOFF PASS (27 checks); every stage gave release_02's flow figures"
+release_04,gemv_tile,route,-130.3,-3950.3,3.1,0,6,,43492,"second start, after the kernel stopped the first for memory; from the same tree as release_03, whose route gave TNS -3,911.7 ps and no marker"
+release_04,gemv_tile,eco,-29.3,-625.2,8.4,,0,,,"no marker after the ECO's route or its last pass, so no marker round ran"
+release_04,gemv_tile,signoff,-31.0,,8.4,,0,,25455,"SIGNOFF OPEN: 27 passed (routing, drc, lvs pass); slack (setup at SS, 75 endpoints) and record open; flat setup -86.2 ps, insertion 604.6 ps, skew 95.3 ps at SS, hold +4.7 ps at FF; views within 2.6 ps"
+release_04,gemv_tile_narrow,route,-209.6,-42186.7,-1.8,3,1,,42968,"narrow build beside the base's route and ECO; release_03's gave TNS -41,883.4 ps and hold +0.3 ps at FF"
+release_04,gemv_tile_narrow,eco,-55.2,-3431.9,8.6,,1,,,"the router's report ends on one M6 marker of net15511 at u_slice0's west edge through four marker rounds; the written database holds no wire there"
+release_04,gemv_tile_narrow,signoff,-55.2,,8.6,,0,,25455,"SIGNOFF OPEN: 28 passed (routing, drc, lvs pass); slack (setup at SS, 168 endpoints) and record open; flat setup -128.4 ps, insertion 605.2 ps, skew 96.2 ps at SS, hold +4.7 ps at FF; views within 2.6 ps"

@@ -18,13 +18,13 @@ The layout of record is route_tile_17 (runs/route_tile_17.rst). Both
 revisions of the tile were built by make at commit 3f98fd0 and signed off by
 one `make signoff` in that build. The partitions are those of release 1.0
 (commit 9480a80, release run release_02, runs/release_02.rst), whose stages
-make kept since their inputs are unchanged. A clean release run from RTL,
-release_03 (runs/release_03.rst), gave the partitions again to the last
-figure but not the tile: its route differs slightly, and each revision's ECO
-ends with two router markers at `u_slice0`'s west edge, on which sign-off's
-routing check fails (one spacing marker in each revision; drc and lvs pass).
-route_tile_17 therefore stays the layout of record, as the best routed
-database. Every tile figure below comes from
+make kept since their inputs are unchanged. The last clean release run from
+RTL, release_04 (runs/release_04.rst), gave the partitions again to the last
+flow figure, and both revisions of the tile with routing, drc and lvs clean
+and within 0.8 ps of route_tile_17's setup and hold at sign-off; its route
+came out slightly different, as the route stage is not repeatable to the
+bit. route_tile_17 stays the layout of record, as the best routed database
+by those 0.8 ps. Every tile figure below comes from
 route_tile_17 and every partition figure from release_02 unless a row names
 another run. The front end and the slice are signed off: `SIGNOFF PASS` in
 release_02, again with `--release`, and again in route_tile_17's
@@ -69,7 +69,7 @@ estimates. Runs are recorded in `runs/` (`runs/runs.csv` and one `.rst` each).
 | Insertion delay, flat | 595 ps at most | base 604.7 ps at SS (a miss; 383.0 ps at FF), narrow 605.2 ps at SS (a miss; 385.2 ps at FF) | route_tile_17 (tests/flat_timing.sh) |
 | Skew, flat | 100 ps at most | base 95.2 ps at SS, 57.3 ps at FF; narrow 96.2 ps at SS, 61.6 ps at FF | route_tile_17 (tests/flat_timing.sh) |
 | Static IR drop per rail | 3% (1.5% per level) | slice 0.49% and 0.55%, front end 0.47% and 0.73%, tile VDD 1.055% and VSS 0.846%; summed VDD 1.540%, VSS 1.579% | route_tile_17, partitions release_02 (tests/ir_sum.py) |
-| DRC, LVS | clean | clean on the slice and the front end (release_02); base and narrow tiles clean (routing, drc with 258 rules, lvs) | route_tile_17 |
+| DRC, LVS | clean | clean on the slice and the front end (release_02); base and narrow tiles clean (routing, drc with 258 rules, lvs), again in the clean release run release_04 | route_tile_17, release_04 |
 | Scan shift, final netlists | every chain passes | slice 2 of 2, front end 2 of 2, base tile 12 of 12 and narrow 12 of 12 with the partitions' netlists | route_tile_17 (tests/scan/run.py) |
 | Four-state reset run | no control output unknown | 11 of 11 | release_02 (tests/reset_x/run.py) |
 | Narrow revision | east edge at 94% of the base width, same netlists, west, north and south pins kept | 387.288 x 257.52 um (99,734 um2), built by make from the base's placement (3 global-route overflows in route_tile_16, 0 router markers after its ECO); pins pass (1,505 signal pins, none moved but the east pins), floorplan check and scan shift pass; sign-off as above | route_tile_17 |
@@ -102,10 +102,12 @@ detailed router always runs at 7 threads. A level's sign-off run takes
 `SIGNOFF_THREADS_<level>` threads where that is set. The last release run
 used `make -j4 THREADS=5 SIGNOFF_THREADS_gemv_slice=3
 SIGNOFF_THREADS_gemv_front=3 SIGNOFF_THREADS_gemv_tile=6
-SIGNOFF_THREADS_gemv_tile_narrow=6 signoff` (runs/release_03.rst). The
-tile's route stage is not repeatable to the bit at a fixed thread count: the
-same inputs gave route_tile_16 a setup TNS of -3.915 ns and release_03
--3.912 ns.
+SIGNOFF_THREADS_gemv_tile_narrow=6 signoff` (runs/release_04.rst), and took
+about 6 hours here, one of them lost to a restart. The tile's route stage is not repeatable to the bit at
+a fixed thread count: the same inputs gave route_tile_16 a setup TNS of
+-3.915 ns, release_03 -3.912 ns and release_04 -3.950 ns. The tile's stages
+take about 19 GB of memory each, and the base's ECO runs beside the narrow's
+route: leave the machine's memory to the run.
 
 ## Layout of the repository
 
@@ -129,7 +131,8 @@ level's RTL and netlists, and `+test=rows` at other row counts), mutants and
 coverage above their bars, constraints by mode, both partitions signed off
 with the release bars, and both revisions of the tile built by make to GDS
 and through one `make signoff` in route_tile_17, with routing, drc, lvs, hold,
-slews, loads and clock slews clean.
+slews, loads and clock slews clean, and so again from a clean clone in
+release_04.
 
 Open (each miss is a row of `signoff/pending`):
 
@@ -149,13 +152,14 @@ Open (each miss is a row of `signoff/pending`):
   Flat insertion delay at SS: 604.7 ps on the base and 605.2 ps on the
   narrow (limit 595 ps), set by the partitions' trunks and the route's
   20.8 ps over the tree stage.
-- The clean release run, release_03, does not give route_tile_17's tile:
-  its ECO's last pass leaves two router markers at `u_slice0`'s west edge
-  on each revision, and sign-off's routing check fails on one in each (M6
-  spacing on the base, M4 on the narrow). The ECO's last pass is to leave
-  no marker there, with another release run after it. route_tile_17's
-  `make signoff` ran in a build whose partitions are release_02's, which
-  release_03 gave again to the last figure.
+- The ECO's marker rounds (`flow/gemv_tile/eco_markers.tcl`) are not shown
+  to clear a marker: in release_04 the base's ECO left none without them,
+  and the narrow's router kept reporting one at `u_slice0`'s west edge
+  through four rounds, on a wire that the written database does not hold
+  (sign-off's routing check passes). What the router saw there was not
+  traced (runs/release_04.rst). route_tile_17's `make signoff` ran in a
+  build whose partitions are release_02's, which release_03 and release_04
+  gave again to the last flow figure.
 - The tiles' `--release` and `--record` runs, which need a passing run.
 - Five mutants of the partition draws survive with no difference at the
   tile's ports, each with its reason in runs/bench_mutants.rst; seven of
