@@ -1,27 +1,20 @@
 # router markers left by the ECO's routes
-# An ECO route can end with a marker that its last rounds never clear: in
-# release_03, a via on the vertical track nearest u_slice0's west edge, whose
-# landing on the horizontal layer below or above reaches within the wide-metal
-# spacing (72 nm) of the partition's obstruction (base: VIA67 of
-# eco_slew_net_34 on the M7 track at x 11.920 um, its M6 landing 53 nm from
-# the edge; narrow: VIA45 of net15514 on the M5 track at x 11.916 um, its M4
-# landing 61 nm from it). The wire on that track is itself legal, so the
-# router keeps the track; its later rounds left both markers for over 60
-# rounds. Routed again without its wires, eco_slew_net_34 still had one M6
-# spacing marker after 57 rounds (a trial on release_03's ECO database,
-# stopped there).
-# So for each marker between a signal net and a partition, the tracks of the
-# layers next to the marker's that run along the partition's nearest edge,
-# closer than 0.1 um to it, are blocked along the whole edge, each by an
-# obstruction of its wire's footprint (so that the next track stays at
-# minimum spacing). A window of 10 um round the marker was not enough: the
-# narrow's net15514 took its via to the first unblocked place on the same
-# track, 5.7 um further north (trial on release_03's ECO database). The nets
-# named by the markers, and any net whose wires the router's checker finds
-# against those obstructions, lose all their wires and are routed again from
-# their global routes, up to eco_marker_rounds times. The obstructions are
-# removed once the last round is done. Markers that name no signal net are
-# left as they are.
+# A router run can end with a marker that its window rounds do not clear: a
+# via on the vertical track nearest a partition's edge, whose landing on the
+# horizontal layer reaches within the wide-metal spacing (72 nm) of the
+# partition's obstruction. The wire on that track is legal, so the router
+# keeps the track. After each ECO router run whose markers name a signal net,
+# up to eco_marker_rounds rounds follow: the tracks of the marker's
+# neighbouring layers that lie within 0.1 um of the partition's nearest edge
+# are blocked along the whole edge, each by an obstruction of one wire's
+# footprint, so that the next track stays at minimum spacing; the nets that
+# the markers name, and those that the router's checker finds against the new
+# obstructions, lose all their wires and are routed again from their global
+# routes; the obstructions are removed after the last round. A router run
+# after the first in one session can report wires that the written database
+# does not hold (FLW 109), so the rounds can act on a marker that is not in
+# the database; sign-off's routing check reads the written database. Markers
+# that name no signal net are left as they are.
 if {![info exists eco_marker_rounds]} {
   set eco_marker_rounds 2
 }
