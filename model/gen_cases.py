@@ -238,6 +238,13 @@ def special_case():
     vectors.append(make_vector(rng, 4, slices, scales=scales))
 
     vectors.append(random_vector(rng, 5))
+
+    # a special value in slice 2 alone, then in slice 3 alone: slices 0 and 1 are finite, so each row's NaN
+    # comes from the special flag of slice 2 or 3 itself
+    for tag, (part, index, code) in ((6, (2, 700, 0x7FC1)), (7, (3, 1023, NEGATIVE_INFINITY))):
+        slices = [random_slice(rng, random_absmax(rng)) for _ in range(SLICES)]
+        slices[part][index] = code
+        vectors.append(make_vector(rng, tag, slices))
     return vectors
 
 

@@ -128,3 +128,18 @@ The survivors left have no behaviour at the tile's ports:
      - in a model of the lane's carry-save rows, none of the 16,384 pairs of
        quantize-factor significand and activation mantissa has a carry out of
        bit 22 that bit 14 alone generates
+
+A one-line fault outside the draws
+----------------------------------
+
+The fault reads the dequantize special flag of the front end's build
+(``rtl/gemv_front_build.sv``, ``dequantize_special``) with ``level_group[0:0]``
+in place of ``level_group[1:0]``, so that slices 2 and 3 take the flags of
+slices 0 and 1. A special value in slice 0 or 1 makes every row NaN anyway, so
+only a special slice 2 or 3 beside a finite slice 0 or 1 shows it at the
+tile's ports. The ``special`` case now ends with two such vectors (tags 6 and
+7): a NaN in slice 2 alone, then an infinity in slice 3 alone.
+
+The tile bench's ``special`` run, built from a copy of the RTL with the fault,
+fails on the rows of both vectors (first error: tag 06 row 0 gives
+``3f498099`` where ``7fc00000`` is expected), and passes on the design.
