@@ -140,6 +140,6 @@ only a special slice 2 or 3 beside a finite slice 0 or 1 shows it at the
 tile's ports. The ``special`` case now ends with two such vectors (tags 6 and
 7): a NaN in slice 2 alone, then an infinity in slice 3 alone.
 
-The tile bench's ``special`` run, built from a copy of the RTL with the fault,
-fails on the rows of both vectors (first error: tag 06 row 0 gives
+The tile bench's ``special`` run (``tb/run.sh special``, Verilator, seed 1),
+built from a copy of the RTL with the fault and these case files, fails on the rows of both vectors (first error: tag 06 row 0 gives
 ``3f498099`` where ``7fc00000`` is expected), and passes on the design.
